@@ -1,0 +1,314 @@
+Interface of quad_agent
+=======================
+
+The agent takes request headers from four port controllers on the west edge,
+routes each one by its port's HDM decoders or bus-number table, checks it
+against the port's peer-rights table and sends it east toward the crossbar with
+a 12-bit destination PBR ID. Completions for redirected requests come back from
+the east and are rewritten to the original requester. This page gives what is
+seen at the pins and in the registers. Field positions are those of
+``rtl/agent_pkg.sv``.
+
+Clocks and resets
+-----------------
+
+================ ======================= ==========================================
+Port             Clock                   Notes
+================ ======================= ==========================================
+``core_clk``     core, 943 ps            every datapath, table and queue
+``mgmt_clk``     mgmt, 4.0 ns            register port only, asynchronous to core
+``core_rst_n``   asynchronous assertion  released through a core synchronizer
+``mgmt_rst_n``   asynchronous assertion  released through a mgmt synchronizer
+================ ======================= ==========================================
+
+In scan shift both clocks are driven at 100 MHz, ``test_mode`` is 1 and the
+reset synchronizers are bypassed.
+
+Per-port channels
+-----------------
+
+N is the port number, 0 to 3. Every signal below is sampled or driven on the
+rising edge of ``core_clk``.
+
+======================== ===== ====== =================================================
+Port                     Dir   Width  Meaning
+======================== ===== ====== =================================================
+``west_hdrN_valid``      in    1      header transfer
+``west_hdrN_data``       in    160    request header
+``west_hdrN_credit``     out   5      credit pulses: bit c returns the dedicated credit of
+                                      class c, bit 4 returns one shared credit
+``west_cplN_valid``      out   1      completion transfer
+``west_cplN_data``       out   128    completion
+``west_cplN_credit``     in    1      one completion credit from the port controller
+``east_hdrN_valid``      out   1      header transfer
+``east_hdrN_data``       out   160    header, rewritten as below
+``east_hdrN_dest``       out   12     destination PBR ID
+``east_hdrN_flags``      out   4      [0] redirected, [1] translated, [2] decode miss,
+                                      [3] ID-routed
+``east_hdrN_credit``     in    4      one crossbar credit pulse for class c on bit c
+``east_cplN_valid``      in    1      completion transfer
+``east_cplN_data``       in    128    completion
+``east_cplN_credit``     out   1      one completion credit pulse to the crossbar
+======================== ===== ====== =================================================
+
+Header format
+~~~~~~~~~~~~~
+
+============ ========= ==========================================================
+Bits         Field     Meaning
+============ ========= ==========================================================
+[1:0]        class     0 CXL.mem Req, 1 CXL.mem RwD, 2 CXL.io posted (P),
+                       3 CXL.io non-posted (NP)
+[2]          idroute   CXL.io request routed by ID. Ignored (taken as 0) for
+                       CXL.mem classes
+[3]          shared    the sender spent a shared credit for this header
+[7:4]        opcode    CXL.mem opcode. Opcode 1 expects two responses, every
+                       other opcode one. Not read for CXL.io
+[59:8]       address   52-bit host physical address. An ID-routed TLP carries
+                       its target bus number in bits [23:16]
+[71:60]      source    source PBR ID
+[87:72]      requester requester ID
+[103:88]     tag       tag
+[113:104]    length    length in DW
+[121:114]    byte      last and first byte enables
+             enables
+[137:122]    handle    payload handle
+[159:138]    attr      attributes, passed through unchanged
+============ ========= ==========================================================
+
+Completion format
+~~~~~~~~~~~~~~~~~
+
+============ ========= ==========================================================
+Bits         Field     Meaning
+============ ========= ==========================================================
+[11:0]       dest      destination PBR ID
+[27:12]      requester requester ID
+[43:28]      tag       tag
+[44]         io        CXL.io completion, else CXL.mem response
+[47:45]      status    CXL.io completion status, 0 is successful
+[59:48]      bcount    CXL.io byte count remaining
+[69:60]      length    CXL.io data length in DW, 0 for a completion without data
+[76:70]      laddr     CXL.io lower address
+[92:77]      handle    payload handle
+[127:93]     attr      attributes, passed through unchanged
+============ ========= ==========================================================
+
+Header routing
+--------------
+
+Each port has ``DECODERS`` HDM decoders (4 in this build), numbered from 0.
+A decoder holds a base and a size in 256 MB units, an enable, an interleave
+ways code and a granularity code ``g`` (interleave granularity 256 B shifted
+left by ``g``, so 0 to 6 give 256 B to 16 KB). Write ``g`` at most 6.
+
+For an address-routed header (any CXL.mem header, and a CXL.io header with
+idroute 0), with ``A`` the 52-bit address and ``U = A[51:28]``:
+
+- A decoder hits when it is enabled and ``base <= U < base + size``
+  (unsigned, 25-bit sum). Of several hits, the lowest-numbered decoder wins.
+- Ways codes: 0, 1, 2, 3, 4 are 1, 2, 4, 8, 16 ways (``k`` = 0 to 4, 3 times
+  absent); 8, 9, 10 are 3, 6 and 12 ways (``k`` = 0, 1, 2, times 3). Any other
+  code is taken as 1 way.
+- Way index, with ``s = 8 + g``. For 2^k ways, ``way = A[s+k-1:s]``. For
+  3 x 2^k ways, ``way = (A[51:s+k] mod 3) * 2^k + A[s+k-1:s]``.
+- Target-table row: ``decoder * 16 + way`` (7 bits).
+- DPA, for CXL.mem only, with ``O = A - base * 2^28`` (52 bits):
+  ``Q = O[51:s+k]``, divided by 3 (floor) for 3 x 2^k ways;
+  ``DPA = ((Q << s) | O[s-1:0]) + offset * 2^28``, modulo 2^52, where
+  ``offset`` is the target entry's DPA offset.
+- The settings of the hit decoder are captured with the header when it is
+  decoded. A commit that lands while the header is in the pipeline does not
+  change its route or its DPA.
+
+An ID-routed CXL.io header reads bus-table row ``A[23:16]``.
+
+Target-table entry (64 bits): [11:0] PBR ID, [35:12] DPA offset in 256 MB
+units, [36] valid. Bus-table entry (32 bits): [11:0] PBR ID, [12] valid.
+
+A header misses when no decoder hits, when the selected target entry has valid
+0, or, ID-routed, when the bus entry has valid 0. The target PBR ID ``T`` is
+the entry's PBR ID.
+
+Peer rights
+~~~~~~~~~~~
+
+The rights table has 256 rows of 128 bits. The eight right bits of PBR ID
+``T`` are bits ``[8*T[3:0]+7 : 8*T[3:0]]`` of row ``T[11:4]``. A header of
+class ``c`` needs right bit ``idroute * 4 + c`` to be 1. A miss needs no
+rights check.
+
+Rewrite
+~~~~~~~
+
+================ ============================= ==================================
+Outcome          When                          East header
+================ ============================= ==================================
+forwarded        hit and right bit 1           dest ``T``. CXL.mem: address field
+                                               holds the DPA, flag translated.
+                                               Otherwise the header is unchanged
+redirected       right bit 0, or a miss        dest HOST_ID, source field
+                                               AGENT_ID, address field the
+                                               original HPA, flag redirected
+                                               (and decode miss on a miss)
+================ ============================= ==================================
+
+A redirected non-posted header (class Req, RwD or NP) also takes a tracker
+entry E when it leaves, and its tag field becomes
+``{9'b0, generation, E[5:0]}``. A redirected posted header keeps its tag and
+takes no entry. Flag ID-routed is the header's idroute bit for CXL.io, else 0.
+
+Ordering and flow control
+-------------------------
+
+West header credits are end to end. There are 16: one dedicated credit per
+class and 12 shared. The sender spends the dedicated credit of a class when it
+holds it, and otherwise a shared one, and marks the header's shared bit
+accordingly. The credit goes back on ``west_hdrN_credit`` when the header
+leaves the east pins: bit c for a dedicated credit of class c, bit 4 for a
+shared one. A header sent without a credit is a protocol error and its outcome
+is undefined.
+
+Headers wait in a 16-entry ordering queue per port. A queued header may leave
+when all of these hold:
+
+- its class has a crossbar credit (one per ``east_hdrN_credit`` pulse, counted
+  from 0 after a core reset, at most 31 outstanding);
+- it is no NP with an older P queued on the same port;
+- it is no Req or P with an older redirected RwD or redirected P queued;
+- if it is a redirected non-posted header, a tracker entry is free and the
+  tracker is enabled (CONTROL bit 0).
+
+Of those that may leave, the oldest leaves, at most one per cycle. Without
+contention a header valid at the west pins in cycle 0 is valid at the east pins
+in cycle 7.
+
+Completions
+-----------
+
+A completion whose dest is the port's AGENT_ID and whose tag has bits [15:7]
+zero is looked up in the tracker at entry ``tag[5:0]``. Every other completion
+passes unchanged. The entry matches when it is valid and was allocated under
+generation ``tag[6]``. A matching completion leaves west with dest, requester
+and tag set to the values saved at allocation. A completion that looks up and
+does not match is dropped, counted in DROPPED, and its credit is returned on
+``east_cplN_credit``.
+
+The entry is released by:
+
+- CXL.io: a completion with length 0, or with status other than 0, or with
+  ``bcount <= 4 * length - laddr[1:0]``;
+- CXL.mem: the single response of a request whose opcode expects one, or the
+  second response of one whose opcode expects two.
+
+A completion valid at the east pins in cycle 0 is valid at the west pins in
+cycle 5. Each pulse on ``west_cplN_credit`` is passed on to
+``east_cplN_credit``. A pulse that meets a drop credit in the same cycle waits
+and goes out in a later cycle, so none is lost.
+
+Lookups and allocation are ordered as follows, and the outcome is the one given.
+
+- A completion that looks up entry E in the cycle after a completion released
+  E does not match.
+- An entry released in a cycle can be allocated from the next cycle on.
+- An entry allocated in the same cycle as a lookup of it does not match that
+  lookup.
+
+Register port
+-------------
+
+=============== ===== ====== ===========================================
+Port            Dir   Width  Meaning
+=============== ===== ====== ===========================================
+``reg_req``     in    1      request, held until ``reg_ack`` rises
+``reg_write``   in    1      1 for a write, held with ``reg_req``
+``reg_addr``    in    16     ``{port[1:0], space[2:0], index[10:0]}``
+``reg_wdata``   in    32     write data, held with ``reg_req``
+``reg_ack``     out   1      acknowledge, held until ``reg_req`` falls
+``reg_rdata``   out   32     read data, valid while ``reg_ack`` is 1
+=============== ===== ====== ===========================================
+
+The handshake is four-phase. The master raises ``reg_req`` with the other
+inputs stable, the agent raises ``reg_ack``, the master lowers ``reg_req`` and
+the agent lowers ``reg_ack``. The master starts the next access only after
+``reg_ack`` is low. Every address is acknowledged. An unmapped read returns 0
+and an unmapped write does nothing.
+
+Register spaces
+~~~~~~~~~~~~~~~
+
+======= ========= ================================================================
+Space   Name      Index
+======= ========= ================================================================
+0       port      0 AGENT_ID [11:0]; 1 HOST_ID [11:0]; 2 CONTROL; 3 DROPPED
+                  [31:0], read only; 4 GENERATION [0], read only
+1       decoder   ``{decoder[3:0], field[2:0]}``: field 0 base [23:0], field 1
+                  size [23:0], field 2 control {granularity [7:5], ways [4:1],
+                  enable [0]}. Reads return the shadow copy
+2       target    ``{word, row[6:0]}``: word 0 is bits [31:0] of the entry and
+                  word 1 bits [63:32]
+3       bus       ``row[7:0]``
+4       rights    ``{row[7:0], word[1:0]}``: word w is bits [32w+31:32w]
+======= ========= ================================================================
+
+CONTROL bit 0 enables tracker allocation. Writing 1 to CONTROL bit 1 commits
+every decoder's shadow copy to its active copy in the same cycle. It reads as
+0. A decoder routes only by its active copy.
+
+The tables are single-ported SRAMs without a write mask. A write to target word
+0, or to rights words 0 to 2, only loads a staging register of the port. A
+write to target word 1 writes the whole row from the staging word and the data,
+and a write to rights word 3 writes the whole row from staging words 0 to 2 and
+the data. A bus-table write writes its row. A table read reads the row.
+
+A table access rides an empty slot of the port's lookup pipeline. While it
+waits, the port holds back the west credit returns. The sender then runs out
+of credits, the first cycle without a west header carries the access, and the
+held credits go back afterwards, one per bit per cycle. Every register access
+is acknowledged within 60 core cycles plus the crossings, under any traffic.
+Headers already in the pipeline are looked up against the table as it was
+before a write that follows them, and headers behind it against the new row.
+
+Resets
+------
+
+``core_rst_n`` resets the core half of the agent and the partners' channel
+ends. While it is asserted, and until the agent's synchronized release, the
+agent ignores ``west_hdrN_valid``, ``east_cplN_valid`` and the credit inputs,
+and drives every valid and credit output low. After a core reset:
+
+- queues, tracker valid bits, crossbar credit counters, DROPPED, port
+  registers and decoder enables are cleared, and the tracker is disabled;
+- the tracker generation bit toggles, so a completion for a request sent before
+  the reset does not match;
+- table contents and decoder bases, sizes and codes are kept, and are valid
+  only if software rewrites them;
+- ``CREDIT_WAIT_CYCLES`` (8) cycles after its synchronized release, the agent
+  pulses each dedicated credit once and then one shared credit per cycle for 12
+  cycles.
+
+The ends of each channel leave reset at most 4 core cycles apart, and every
+credit source waits 8 cycles after its own release before its first credit
+pulse, so no credit reaches an end that is still in reset. Software enables
+the tracker only once the longest completion lifetime has passed since the
+reset, because a second reset brings the generation bit back to its old value.
+
+``mgmt_rst_n`` resets the register port front end. Its synchronized copy in
+core resets the core half of the register bridge and drops an access in flight
+there. After release ``reg_ack`` is 0, and an access can start in the first
+mgmt cycle after release. Table contents, port registers and decoders are not
+affected by a mgmt reset.
+
+Test pins
+---------
+
+=================== ===== =============================================
+Port                Dir   Meaning
+=================== ===== =============================================
+``scan_en``         in    shift enable, also the clock gates' test enable
+``test_mode``       in    bypasses the reset synchronizers
+``scan_in[7:0]``    in    chain inputs
+``scan_out[7:0]``   out   chain outputs, 0 in the RTL, rewired by scan
+=================== ===== =============================================
+
+In the functional mode ``scan_en`` and ``test_mode`` are 0.

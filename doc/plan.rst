@@ -1,0 +1,447 @@
+Plan of quad_agent
+==================
+
+The agent sits between the four x16 port controllers of one port quad and the
+switch crossbar. Every request header from a port is routed by that port's HDM
+decoders or bus-number table, checked against the port's peer-rights table and
+sent east with a 12-bit destination PBR ID. A request that fails the check goes
+to the port's host upstream port instead, marked as redirected. Completions for
+redirected non-posted requests come back from the east, are looked up in the
+port's redirect tracker and leave west rewritten to the original requester.
+Payloads never enter the block.
+
+The switch carries eight agents, one per quad of its 32 ports, so every square
+micrometre of this block is paid for eight times and die cost sets the
+utilization. The agent is one flat ASAP7 block of about 50,000 cells and 16 SRAM
+macros, closed at 1.06 GHz. What is seen at the pins and in the registers is
+given in "Interface of quad_agent". This page says how the block is built.
+
+Clocks, resets and modes
+------------------------
+
+===== ============ ===================== ======= ==============================
+Clock Pin          func                  shift   Drives
+===== ============ ===================== ======= ==============================
+core  ``core_clk`` 943 ps (1.06 GHz)     10 ns   every datapath, table and queue
+mgmt  ``mgmt_clk`` 4.0 ns (250 MHz),     10 ns   front end of the register
+                   asynchronous to core          bridge
+===== ============ ===================== ======= ==============================
+
+- Setup uncertainty is 30 ps and hold uncertainty 10 ps on both clocks in both
+  modes. OCV is 5% early and late.
+- In ``shift`` the tester drives both clock pins at 100 MHz and they are timed
+  as one synchronous pair. ``test_mode`` bypasses the reset synchronizers.
+- ``core_rst_n`` and ``mgmt_rst_n`` are asserted asynchronously and released
+  through a two-flop synchronizer in their own domain. A third synchronizer
+  brings ``mgmt_rst_n`` into core for the core half of the register bridge.
+- Flops have no asynchronous reset, because no ASAP7 scan flop has one. The
+  synchronizers alone use ``DFFASRHQNx1`` and stay out of the chains.
+- Datapath registers have no reset. Control registers take the synchronous
+  active-high ``rst`` of their domain.
+
+Formats
+-------
+
+The request header, the completion and the east flags are laid out in
+"Interface of quad_agent", sections "Header format", "Completion format" and
+"Per-port channels". Table entries and their routing arithmetic are in section
+"Header routing". Field positions in the RTL come from ``agent_pkg``.
+
+Units
+-----
+
+Each port has its own slice of every unit below. The register bridge and the
+configuration network are shared by the four slices.
+
+====================== ======================================================
+Unit                   Job
+====================== ======================================================
+ingress                West input register, issue into the lookup pipeline,
+                       and the hold of west credit returns while a table
+                       access waits for an empty slot.
+HDM decoders           ``DECODERS`` per port, 4 to 12. Each holds base, size,
+                       enable, ways code and granularity code as a shadow and
+                       an active copy. A port-wide commit moves every shadow
+                       copy to its active copy in one cycle.
+decode select          Priority hit, capture of the hit decoder's settings,
+                       way index, target-table row, bus-table row for
+                       ID-routed TLPs and the HPA to DPA translation.
+lookup                 Target, bus and rights table reads, selection of the
+                       eight right bits and the rights check against the
+                       request class.
+rewrite                Destination PBR ID, redirect to the port's HOST_ID with
+                       the source set to AGENT_ID, address field (DPA or the
+                       original HPA) and flags.
+ordering queue         Sixteen headers in age order, oldest eligible
+                       departure, crossbar credit counters per class, the
+                       redirect barrier and west credit returns to the pool
+                       that each header spent.
+redirect tracker       64 valid bits and a free list in flops, saved source,
+                       requester and tag in a 64x64 1R1W register file,
+                       allocation and tag rewrite at departure, lookup and
+                       release for returning completions.
+completion path        East input register, tracker lookup, rewrite, a
+                       station in the middle of the die, west output register
+                       and the completion credit pass-through.
+register bridge        Four-phase register port in mgmt, and a synchronized
+                       request and acknowledge into core.
+configuration network  Pipelined broadcast of each register access to the four
+                       slices and a pipelined return of read data and done.
+====================== ======================================================
+
+Pipelines
+---------
+
+The lookup pipeline never stalls, because an SRAM read cannot be held. Every
+header that enters it already owns a slot in the ordering queue, since it spent
+a west credit to be sent. A header valid at the west pins in cycle 0 is valid at
+the east pins in cycle 7, two cycles inside the 9-cycle bound. The two spare
+cycles are kept for bus stations.
+
+===== ====================================================== ==================
+Stage Register at the end of the cycle                       Placed
+===== ====================================================== ==================
+H0    west input register                                    west edge
+H1    range compares of every decoder, priority hit, residue west region
+      of the upper address bits, hit decoder's settings,
+      bus-table row
+H2    way index, target-table row (latched by the macro)     west region, next
+                                                             to the target
+                                                             tables
+H3    target or bus entry selects the rights-table row       macro array
+      (latched by the macro), route result, DPA divide by 3
+H4    column select of the eight right bits, rights check,   channels of the
+      redirect decision, DPA add                             macro array
+H5    rewrite and ordering queue write. The HPA travels to   east region
+      here so that a redirected header leaves with it
+H6    departure, tracker allocation and tag rewrite, east    east edge
+      output register
+===== ====================================================== ==================
+
+A completion valid at the east pins in cycle 0 is valid at the west pins in
+cycle 5, which is exactly its bound, so this path has no spare cycle.
+
+===== ============================================ ==================
+Stage Register at the end of the cycle             Placed
+===== ============================================ ==================
+C0    east input register                          east edge
+C1    tracker read address (latched by the macro)  tracker column
+C2    tracker data, rewrite, entry release         east region
+C3    bus station                                  middle of the die
+C4    west output register                         west edge
+===== ============================================ ==================
+
+C3 to C4 is about 140 um, well inside a cycle on M6.
+
+HDM decode arithmetic
+---------------------
+
+A decoder covers whole 256 MB units, so its compare reads only ``U = A[51:28]``
+against base and size with a 25-bit sum. The interleave granule is
+``2^s`` bytes with ``s = 8 + g``, which gives 256 B at ``g = 0`` and 16 KB at
+``g = 6``.
+
+- Power-of-two ways (1, 2, 4, 8, 16) take the way from the ``k`` address bits
+  above the granule. Each target then sees every ``2^k``-th granule, so its own
+  granule index is ``O[51:s+k]`` with ``O`` the offset into the range.
+- Three times a power of two (3, 6, 12) adds a way group chosen by
+  ``A[51:s+k] mod 3``. Because 4 is 1 modulo 3, the residue of a number is the
+  sum of its two-bit digits modulo 3. A tree of three-state residue adders
+  computes it in H1 for every possible shift, and the hit decoder's value is
+  kept.
+- The target's granule index for 3, 6 and 12 ways is ``floor(O[51:s+k] / 3)``,
+  at most 44 bits. A parallel prefix of remainders from the top bit down gives
+  each quotient bit, which is 1 when twice the remainder above it plus the bit
+  reaches 3. It fills H3.
+- The DPA offset is in 256 MB units, so the DPA add of H4 is a 24-bit add on
+  bits [51:28]. The lower 28 bits pass through.
+
+The row of the target table is ``decoder * 16 + way``, so 8 decoders fill the
+128 rows and more than 8 need a 256x64 macro. The settings of the hit decoder
+are captured in H1 and travel with the header, so a commit that lands while the
+header is in the pipeline does not mix two settings in one route.
+
+Flow control
+------------
+
+West header credits are end to end and return only when their header leaves the
+east pins. The west credit loop is the time from a credit pulse to the pulse
+that the same credit gives next.
+
+========== ==============================================================
+Cycle      Where the credit is
+========== ==============================================================
+1          west credit output register, visible to the sender
+2          sender turns it into a header
+3          H0
+4 to 8     H1 to H5
+9          H6, where the header departs and releases its credit
+10 and 11  return across the die, through a station at the macro array
+           and the register at the entry of the west region
+========== ==============================================================
+
+A class that runs alone at one header per cycle therefore needs 11 credits in
+flight. It can spend its dedicated credit and every shared credit, so 10 shared
+credits would be enough. We take 12 shared, which leaves two cycles for a sender
+that needs one more cycle to react and for a station that the bus plan may add
+on the return. With one dedicated credit per class the total is 16. Every
+header in the pipeline or the queue holds one credit, so the ordering queue has
+16 entries and can never overflow. A blocked class holds at most the 12 shared
+credits and its own, and every other class keeps its dedicated credit and still
+moves.
+
+Header bit 3 tells which pool a header spent, and the departure returns the
+credit to that pool (bit 4 of ``west_hdrN_credit`` for shared, bit c for the
+dedicated credit of class c). The departure rules are those of "Interface of
+quad_agent", section "Ordering and flow control". The redirect decision is made
+in H4, before a header is queued, so no later header can pass a redirected one
+upstream of the queue.
+
+The completion path holds no queue. Each completion credit from a port
+controller is passed on to the crossbar, so a completion is only sent when the
+port controller has room for it, and the fixed five-cycle path never waits. A
+completion that the agent drops returns its own credit to the crossbar.
+
+Register accesses under traffic
+-------------------------------
+
+Decoder and port registers are written in the cycle the access reaches the
+slice. A table access needs an empty slot of the lookup pipeline, because the
+tables are single-ported. While it waits, the ingress holds back every west
+credit return. The sender can send at most as many headers as it has credits,
+and it has at most 16, so an empty cycle reaches the west input soon after. That
+cycle carries the access, and the held credits go back afterwards, one per bit
+per cycle.
+
+=============================================================== ======
+Step                                                            Cycles
+=============================================================== ======
+access crosses the configuration network to the slice           3
+slice registers the access and starts the hold                  1
+headers that still arrive on credits sent before the hold       16
+first empty cycle reaches H0 and the access enters H1           2
+access reaches H3, where the target, bus and rights tables act  2
+done and read data return over the configuration network        3
+bridge registers the result                                     1
+sum                                                             28
+=============================================================== ======
+
+We state 60 core cycles plus the crossings, a little over twice this sum. The
+margin covers stations that the bus plan may add to the configuration network,
+which spans the die, without a change to the interface.
+
+Retargeting an address range while traffic runs is done with a spare decoder.
+Software programs the spare decoder and its target rows, then swaps the two
+decoders in one commit.
+
+Reset of one domain
+-------------------
+
+The outcome of each reset at the pins and in the registers is given in
+"Interface of quad_agent", section "Resets". The plan behind it is as follows.
+
+- ``core_rst_n`` also resets the port controllers' and the crossbar's ends of
+  every channel, so no partner keeps a credit across it.
+- The two ends of a channel leave reset at most 4 core cycles apart. Every
+  credit source waits ``CREDIT_WAIT_CYCLES`` (8) cycles after its own release
+  before its first pulse. A source that leaves reset first sends its first
+  credit in cycle 8 after its release, which reaches the other end no earlier
+  than cycle 9, while that end released by cycle 4. The four cycles of margin
+  cover a synchronizer that releases one cycle late and a register on the
+  credit path.
+- The tracker generation bit toggles at every core reset, so a completion for a
+  request sent before the reset does not match a new entry. Two resets bring
+  the bit back to its old value, so the tracker comes out of reset disabled.
+  Software sets CONTROL bit 0 only after the longest completion lifetime has
+  passed. No entry exists before then, so no completion from before the resets
+  can match.
+- ``mgmt_rst_n`` resets the mgmt half of the bridge, and its copy in core
+  resets the core half, so an access in flight is dropped on both sides
+  together. An acknowledge from an old access cannot be taken for a new one.
+
+Memories
+--------
+
+=============================== ===== ===================== ============ =================
+Table                           Count Master                Size (um)    Wrapper
+=============================== ===== ===================== ============ =================
+peer rights 256x128             4     ``fakeram_256x128``   16.72 x 84.0 ``sram_256x128``
+target 128x64                   4     ``fakeram7_128x64``   16.72 x 21.6 ``sram_128x64``
+target 256x64, above 8 decoders 4     ``fakeram_256x64``    16.72 x 42.0 ``sram_256x64``
+bus number 256x32               4     ``fakeram7_256x32``   8.36 x 42.0  ``sram_256x32``
+redirect tracker 64x64 1R1W     4     ``fakeregfile_64x64`` 8.36 x 28.0  ``regfile_64x64``
+=============================== ===== ===================== ============ =================
+
+The 16 macros take 9,404 um2 with 128x64 target tables. Their pins are on one
+edge on M4 and they block M1 to M4. The shipped models of several of these
+masters are missing or wrong, so the project keeps its own behavioural model of
+each. Only the tracker has a write mask, so a rights row is written whole from
+three staging words and the data of the fourth.
+
+Size and the decoder count
+--------------------------
+
+The requirements plan about 50,000 cells. Our estimate at 8 decoders per port is
+about 62,000, because the four ordering queues alone hold about 11,000 flops,
+and a decoder costs about 450 cells. The rule is as follows.
+
+- The first synthesis counts the cells at 8 decoders.
+- ``DECODERS`` is then set within 4 to 12 to the value whose count comes nearest
+  50,000. The first estimate leads us to expect 4.
+- If the count is still far from 50,000 at that value, the planned size is
+  corrected. The design is neither padded nor cut.
+
+Throughput does not depend on the decoder count. The measured count and the
+value chosen are in the runs record of the first synthesis.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long side east-west, fixed at RTL
+freeze. The core area is the standard-cell area of the netlist as it enters
+placement (scan flops swapped in, no repair buffers yet) plus 9,404 um2 of
+macros, divided by the starting utilization of 0.56. Our first estimate of about
+14,100 um2 of cells gives about 42,000 um2, so about 290 x 145 um.
+
+The block average hides crowded ends, so each region's width is derived from
+the cell area of its own units at no more than 60% local density. A region of
+width ``w`` holds at most ``0.60 * 145 * w`` um2 of cells. The first split is
+about 60 um west, 150 um for the macro array and 80 um east.
+
+- The west region holds the input registers, decoders, decode select and west
+  output registers, in four port bands with port 0 at the top.
+- The macro array is vertically centred and 86 um tall, the height of the four
+  stacked target tables and of a rights table with its halo. The target
+  tables stand in one column facing west. The bus tables are stacked in two
+  pairs, and the rights tables stand in two back-to-back pairs whose pins face a
+  shared channel of about 10 um for the column selects and the write staging.
+  Above 8 decoders the 256x64 target tables stand in two pairs like the bus
+  tables. No macro is rotated by 90 degrees.
+- The four trackers are stacked at the west side of the east region with their
+  pins facing east, one in each port band.
+- The east region holds the ordering queues, tracker control, completion input
+  registers and east output registers, in port bands.
+- The register bridge, the reset synchronizers and the root of the
+  configuration network sit at the north centre.
+
+The macro array leaves about 29 um above and below it, which gives two bus
+channels of about 25 um after the edge rows. They carry the header and
+completion buses on M2, M4 and M6, and M6 also runs over the macros, where M1
+to M4 are blocked. About 1,200 signals cross the full width. Before the grid
+takes its share, one channel offers about 650 tracks on M2 (seven tracks in
+each 270 nm row), 520 on M4 (48 nm pitch) and 390 on M6 (64 nm pitch). M6 over
+the macros adds about 1,340, so the buses use about a quarter of the tracks.
+The buses of each band cross the tracker column on M6.
+
+West and east pins alternate between M4 and M6, grouped by port in the order of
+"Interface of quad_agent", section "Per-port channels", with port 0 at the top.
+The west edge holds 1,184 pins and the east edge 1,244, about 0.24 um apart on
+each layer. North pins (register port, clocks, resets and scan) are on M5 and
+M7. Signal routing stops at M7, and M8 and M9 belong to the top-level grid.
+
+H3 timing budget
+----------------
+
+In H3 the target-table read feeds the rights-table address in the same cycle,
+so two macro paths meet in series. The SRAM models are typical only, so we add
+10% to their clock-to-output of 218 ps, which gives 240 ps. With 30 ps of setup
+uncertainty and 50 ps of address setup at the rights table, 623 ps of the
+943 ps period remain. We keep about 70 ps for the 5% OCV and the skew between
+the two macros' clock pins, which leaves about 550 ps for the class mux between
+target and bus data and for the wire to the rights table. The path is judged by
+its slack on the placed design, not by a distance, and every placement run
+record reports it. Figures that rest on the typical-only SRAM models are
+estimates.
+
+Bus plan
+--------
+
+The bus plan is a committed table in the flow. It gives each ingress, egress
+and completion bus of each port its layers, the position of every station
+register and the repeater spacing of every segment. The floorplan script reads
+it to place the station registers. After routing, a project script holds the
+routed database to it and reports the worst slack of every segment from
+extracted parasitics.
+
+Power grid and IR drop
+----------------------
+
+- M1 and M2 carry the follow-pins, M5 and M6 the straps, and the M7 straps are
+  the block's supply pins. The top's M8 straps land on the M7 straps.
+- IR drop is computed with sources at those crossings, at the pitch that the
+  integration notes give. Each macro's M4 pins are strapped on M5.
+- The limit is 2% per rail. In the switch the top's own drop adds to ours, so
+  this 2% is the block's share of the chip's budget.
+- Macro power is estimated at 3 mW per 256x128 and 1.5 mW for every other
+  macro, 30 mW for the 16 macros. Cell power comes from the activity of the
+  sustained workload run.
+
+Clock tree, scan and clock gating
+---------------------------------
+
+- ``core_clk`` enters at the north centre and is built as one tree. The SRAM
+  clock pins are taken off the tree before CTS and hung on the register tree
+  after it, so that macros and their registers are balanced. ``mgmt_clk``
+  drives only the bridge front end near the north edge.
+- Every register group with an enable sits behind the clock gate wrapper, an
+  ``ICGx1`` with ``scan_en`` on its test enable.
+- Scan has eight chains balanced to within one flop and stitched after
+  placement. An odb script swaps flops to ``SDFH``, because ``scan_replace``
+  fails on ASAP7. ``SDFH`` has only QN, so the chains invert.
+- A lockup latch sits wherever a chain passes from the core tree to the mgmt
+  tree or back.
+- The platform lists ``SDF*`` and ``ICG*`` as don't-use cells, so the flow
+  lifts those two entries.
+
+Threshold voltages
+------------------
+
+LVT is the default for flops, clock buffers and logic. SLVT cells are allowed on
+critical paths only, up to 25% of the cell count, and a project script checks
+the share on every placed and routed database.
+
+Verification and sign-off
+-------------------------
+
+- ``make model`` runs the Murphi models of the ordering queue, the credit
+  pools and the tracker, one of the messages and one of the pipeline cycle by
+  cycle. What they find goes into "Interface of quad_agent", and each
+  counterexample becomes a bench test.
+- A reference model written from "Interface of quad_agent" gives the expected
+  outputs. The self-checking testbench compares the pins against it and was
+  written by someone other than the RTL's author.
+- Bench runs are selected by test name.
+
+================ ============================================================
+Test             Covers
+================ ============================================================
+``workload``     sustained traffic on every port, header and completion
+                 rate, activity for power
+``latency``      uncontended header and completion latency at the pins
+``decode``       every ways code and granularity, range boundaries, DPA and
+                 ID routing
+``rights``       rights check, redirect and miss, a redirected header with
+                 its HPA
+``tracker``      split completions, CXL.io and CXL.mem releases, drops,
+                 colliding tags and tracker exhaustion
+``ordering``     the redirect barrier, NP behind P, credit pools and
+                 backpressure
+``registers``    every register and table, and table accesses under full
+                 traffic against the 60-cycle bound
+``swap``         a decoder swap under traffic without a misrouted header
+``core_reset``   core reset alone in mid-traffic, two resets in a row, and a
+                 header and a completion in the first cycle after release
+``mgmt_reset``   mgmt reset alone during a table write, and an access in the
+                 first cycle after release
+================ ============================================================
+
+The testbench prints ``FIGURE header_rate`` and ``FIGURE completion_rate`` (per
+port per cycle, slowest port) and ``FIGURE header_latency`` and
+``FIGURE completion_latency`` (cycles, worst uncontended case).
+
+Sign-off is ``signoff run signoff/quad_agent.toml`` with the limits of the
+specification. The project's own scripts cover a scan shift simulation through
+every chain, a four-state simulation with no unknown control output after
+reset, the floorplan and scan targets of the placed design
+(``flow/scripts/check_floorplan``), the SLVT share and the bus plan against the
+routed database.
