@@ -1,0 +1,144 @@
+// Redirect tracker of one port: entry state, allocation, lookup and release.
+module redirect_tracker
+  import agent_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  input  logic                        tracker_enable,
+
+  output logic                        tracker_ready,
+  output logic [TRACKER_INDEX_W-1:0]  alloc_entry,
+  output logic                        generation,
+  input  logic                        alloc_valid,
+  input  logic [63:0]                 alloc_data,
+
+  input  logic                        lookup_valid,   // C1
+  input  logic [TRACKER_INDEX_W-1:0]  lookup_entry,
+  output logic                        entry_valid,    // C2
+  output logic                        entry_first,
+  output logic [63:0]                 entry_data,
+  input  logic                        release_valid,
+  input  logic                        first_valid
+);
+
+  localparam int GROUPS  = 8;
+  localparam int GROUP_W = TRACKER_ENTRIES / GROUPS;
+
+  // GENERATION
+  // Neither flop has a reset, so that the generation survives the reset that
+  // toggles it. It changes in the first cycle of every core reset.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst & ~rst_q) begin
+      generation <= ~generation;
+    end
+  end
+
+  // LOWEST FREE ENTRY
+  logic [TRACKER_ENTRIES-1:0] valid;
+  logic [GROUPS-1:0]          group_free;
+  logic [GROUPS-1:0][2:0]     group_index;
+  logic [2:0]                 first_group;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_free[g]  = ~&valid[g*GROUP_W +: GROUP_W];
+      group_index[g] = 3'd0;
+      for (int b = GROUP_W - 1; b >= 0; b--) begin
+        if (!valid[g*GROUP_W + b]) begin
+          group_index[g] = 3'(b);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    first_group = 3'd0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_free[g]) begin
+        first_group = 3'(g);
+      end
+    end
+  end
+
+  assign alloc_entry   = {first_group, group_index[first_group]};
+  assign tracker_ready = tracker_enable & |group_free;
+
+  // LOOKUP STAGE
+  logic [TRACKER_INDEX_W-1:0] lookup_entry_q;
+  logic [TRACKER_INDEX_W-1:0] alloc_entry_q;
+  logic                       alloc_valid_q;
+  logic [TRACKER_ENTRIES-1:0] first;
+
+  always_ff @(posedge clk) begin
+    lookup_entry_q <= lookup_entry;
+    alloc_entry_q  <= alloc_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_valid_q <= ~rst & alloc_valid;
+  end
+
+  // The macro returns the old word for an entry written in the lookup cycle,
+  // so an entry allocated in that cycle is reported as not valid.
+  assign entry_valid = valid[lookup_entry_q] & ~(alloc_valid_q & (alloc_entry_q == lookup_entry_q));
+  assign entry_first = first[lookup_entry_q];
+
+  // ENTRY STATE
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = rst | alloc_valid | release_valid | first_valid;
+
+  clock_gate state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : g_entry
+    logic allocate;
+    logic release_entry;
+    logic mark_first;
+
+    assign allocate      = alloc_valid & (alloc_entry == e[TRACKER_INDEX_W-1:0]);
+    assign release_entry = release_valid & (lookup_entry_q == e[TRACKER_INDEX_W-1:0]);
+    assign mark_first    = first_valid & (lookup_entry_q == e[TRACKER_INDEX_W-1:0]);
+
+    always_ff @(posedge state_clk) begin
+      if (rst) begin
+        valid[e] <= 1'b0;
+        first[e] <= 1'b0;
+      end else begin
+        valid[e] <= (valid[e] & ~release_entry) | allocate;
+        first[e] <= (first[e] & ~allocate) | mark_first;
+      end
+    end
+  end
+
+  // ENTRY DATA
+  regfile_64x64 entry_store (
+    .clk           (clk),
+    .read_enable   (lookup_valid),
+    .read_address  (lookup_entry),
+    .read_data     (entry_data),
+    .write_enable  (alloc_valid),
+    .write_address (alloc_entry),
+    .write_data    (alloc_data)
+  );
+
+  // PROTOCOL CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!alloc_valid || tracker_ready);
+    end
+  end
+
+endmodule
