@@ -1,0 +1,2 @@
+`verilator_config
+lint_off -file "*/kit_seq_models.v"
