@@ -1,0 +1,65 @@
+export DESIGN_NAME     = quad_agent
+export DESIGN_NICKNAME = quad_agent
+export PLATFORM        = asap7
+
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# SOURCES
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/agent_pkg.sv \
+                       $(filter-out $(PROJECT_DIR)/rtl/agent_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE      = $(PROJECT_DIR)/flow/constraints/func.sdc
+export FLOW_SDC      = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+
+# MACROS
+MACRO_MASTERS = fakeram_256x128 fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES AND CORNERS
+# Flops and clock buffers come from the first Vt. SLVT is kept out of
+# synthesis by DONT_USE in flow.mk and left to the repair steps.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+# The outline is computed from the netlist by floorplan.tcl; these are its inputs.
+export START_UTILIZATION = 56
+export ASPECT_RATIO      = 0.5
+export CORE_MARGIN       = 2.16
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export BUS_PLAN            = $(PROJECT_DIR)/flow/bus_plan.csv
+export MACRO_PLACE_HALO    = 2.0 2.0
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 2.0
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_CHAINS = 8
+
+# REPAIR
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
