@@ -1,0 +1,33 @@
+# Build and check targets of quad_agent. Results go to build/, which may be a link.
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+.PHONY: all test lint bench cases model synth floorplan place signoff-early signoff-ci signoff clean
+
+all: place
+
+-include tb/bench.mk
+-include model/model.mk
+-include flow/flow.mk
+
+# CHECKS RUN BY CI
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	  --top-module quad_agent tb/lint.vlt rtl/agent_pkg.sv $(filter-out rtl/agent_pkg.sv,$(wildcard rtl/*.sv)) \
+	  macros/*.sv $$(bash tb/kit_models.sh build/kit)
+
+signoff-ci:
+	signoff run signoff/quad_agent.toml --only lock,design,bench --out build/signoff-ci
+
+signoff-early: place
+	signoff run signoff/quad_agent.toml --early build/flow/results/3_place.odb
+
+test: lint signoff-ci
+
+# FULL SIGN-OFF
+signoff:
+	signoff run signoff/quad_agent.toml
+
+clean:
+	rm -rf build/*

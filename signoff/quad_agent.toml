@@ -1,0 +1,52 @@
+include = "signoff/quad_agent.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/quad_agent.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/quad_agent.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeregfile_64x64 = 1.5
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own synchronizer"
