@@ -66,8 +66,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place
 	cp $(ORFS_RESULTS)/3_place.odb $@
 
 # CHECKS
-# The second target runs the same checks with wrong settings and a constraint
-# that names nothing, and passes only when they fail.
+# These read whatever was placed last and rebuild nothing. The -fail targets run the same checks with a wrong setting or a
+# constraint that names nothing, and pass only when the checks fail.
 FLOORPLAN_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
   FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb \
   $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/check_floorplan.tcl
@@ -76,15 +76,15 @@ PLACE_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLACED_DB=$(FLOW_RESULTS)/3_place.odb 
   $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/place_checks.tcl
 
 .PHONY: check-floorplan check-floorplan-fail check-place check-place-fail
-check-floorplan: $(FLOW_RESULTS)/3_place.odb
+check-floorplan:
 	$(FLOORPLAN_CHECK)
 
-check-floorplan-fail: $(FLOW_RESULTS)/3_place.odb
+check-floorplan-fail:
 	! MAX_ROUTING_LAYER=M8 START_UTILIZATION=62 $(FLOORPLAN_CHECK)
 
-check-place: $(FLOW_RESULTS)/3_place.odb
+check-place:
 	$(PLACE_CHECK)
 
-check-place-fail: $(FLOW_RESULTS)/3_place.odb
+check-place-fail:
 	printf 'set_false_path -from [get_ports no_such_port]\n' > $(FLOW_BUILD)/unmatched.sdc
 	! EXTRA_SDC=$(FLOW_BUILD)/unmatched.sdc $(PLACE_CHECK)

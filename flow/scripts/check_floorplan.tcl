@@ -26,7 +26,7 @@ proc check {condition message} {
 
 proc area_um2 {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {[$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+  return [expr {[$box getDX] * double([$box getDY]) / ($dbu * $dbu)}]
 }
 
 proc is_tap {inst} {
@@ -38,7 +38,8 @@ proc is_tap {inst} {
 # and taps out. The placed figure is reported beside it.
 read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]
-set core_area [area_um2 [$block getCoreArea]]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / pow([$block getDbUnitsPerMicron], 2)}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {[is_tap $inst]} continue
