@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint bench cases model synth floorplan place signoff-early signoff-ci signoff clean
+.PHONY: all test lint bench cases model synth floorplan place signoff-early signoff-ci ci-flow signoff clean
 
 all: place
 
@@ -23,7 +23,12 @@ signoff-ci:
 signoff-early: place
 	signoff run signoff/quad_agent.toml --early build/flow/results/3_place.odb
 
-test: lint signoff-ci
+# The flow through placement, its own checks, each also seen to fail on a bad
+# input, and the early sign-off run on the placed database.
+ci-flow: place
+	$(MAKE) check-place check-place-fail check-floorplan check-floorplan-fail signoff-early place-report
+
+test: lint signoff-ci ci-flow
 
 # FULL SIGN-OFF
 signoff:

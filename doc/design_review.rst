@@ -27,8 +27,12 @@ Bench runs are named by their test, and runs records by their title.
      - high
      - The tracker keeps 64 valid bits in flops. An entry is released only by
        the last completion of its request, and a completion that finds an
-       invalid entry is dropped, counted and its credit returned.
-     - Bench run ``test=tracker``.
+       invalid entry is dropped, counted and its credit returned. A 4 KB read
+       answered by several completions keeps its entry, because bcount 0
+       stands for 4096 and never releases by count ("Interface of quad_agent",
+       section "Completions").
+     - Bench run ``test=tracker``, with the release cases, one of which is a
+       completion of one DW with bcount 0 that must not release.
    * - DR-2
      - A requester has tag 5 outstanding to a device while one of its
        redirected requests gets entry 5. Completions from the device and from

@@ -65,7 +65,8 @@ Bits         Field     Meaning
 [7:4]        opcode    CXL.mem opcode. Opcode 1 expects two responses, every
                        other opcode one. Not read for CXL.io
 [59:8]       address   52-bit host physical address. An ID-routed TLP carries
-                       its target bus number in bits [23:16]
+                       its target bus number in address bits [23:16], which
+                       are header bits [31:24]
 [71:60]      source    source PBR ID
 [87:72]      requester requester ID
 [103:88]     tag       tag
@@ -87,7 +88,8 @@ Bits         Field     Meaning
 [43:28]      tag       tag
 [44]         io        CXL.io completion, else CXL.mem response
 [47:45]      status    CXL.io completion status, 0 is successful
-[59:48]      bcount    CXL.io byte count remaining
+[59:48]      bcount    CXL.io byte count remaining, 1 to 4095, with 0
+                       standing for 4096
 [69:60]      length    CXL.io data length in DW, 0 for a completion without data
 [76:70]      laddr     CXL.io lower address
 [92:77]      handle    payload handle
@@ -121,7 +123,8 @@ idroute 0), with ``A`` the 52-bit address and ``U = A[51:28]``:
   decoded. A commit that lands while the header is in the pipeline does not
   change its route or its DPA.
 
-An ID-routed CXL.io header reads bus-table row ``A[23:16]``.
+An ID-routed CXL.io header reads the bus-table row given by its bus number
+``A[23:16]``.
 
 Target-table entry (64 bits): [11:0] PBR ID, [35:12] DPA offset in 256 MB
 units, [36] valid. Bus-table entry (32 bits): [11:0] PBR ID, [12] valid.
@@ -183,6 +186,10 @@ Of those that may leave, the oldest leaves, at most one per cycle. Without
 contention a header valid at the west pins in cycle 0 is valid at the east pins
 in cycle 7.
 
+P headers leave in the order they arrived. A Req, RwD or NP can pass an older
+redirected header of its own class that waits for a tracker entry or for the
+enable.
+
 Completions
 -----------
 
@@ -194,25 +201,29 @@ and tag set to the values saved at allocation. A completion that looks up and
 does not match is dropped, counted in DROPPED, and its credit is returned on
 ``east_cplN_credit``.
 
-The entry is released by:
+A matching completion releases the entry under the rule of the request's
+class, which is saved at allocation. The completion's io bit is not read for
+this.
 
-- CXL.io: a completion with length 0, or with status other than 0, or with
-  ``bcount <= 4 * length - laddr[1:0]``;
-- CXL.mem: the single response of a request whose opcode expects one, or the
-  second response of one whose opcode expects two.
+- CXL.io (NP): a completion with length 0, or with status other than 0, or
+  with bcount other than 0 and ``bcount <= 4 * length - laddr[1:0]``
+  (unsigned).
+- CXL.mem (Req or RwD) with opcode 1: the second matching response.
+- CXL.mem with any other opcode: the first matching response.
+
+For opcode 1 the agent keeps a first-response bit per entry in flops beside
+the valid bit, not in the tracker register file. The bit is cleared when the
+entry is allocated and set by the first response, and it is read with the
+valid bit, so a second response directly behind the first releases the entry.
+
+A bcount of 0 stands for 4096 bytes, which no single completion carries, so it
+never releases by count. A redirected read of 4 KB that is answered by several
+completions keeps its entry until the completion that carries the last bytes.
 
 A completion valid at the east pins in cycle 0 is valid at the west pins in
 cycle 5. Each pulse on ``west_cplN_credit`` is passed on to
 ``east_cplN_credit``. A pulse that meets a drop credit in the same cycle waits
 and goes out in a later cycle, so none is lost.
-
-Lookups and allocation are ordered as follows, and the outcome is the one given.
-
-- A completion that looks up entry E in the cycle after a completion released
-  E does not match.
-- An entry released in a cycle can be allocated from the next cycle on.
-- An entry allocated in the same cycle as a lookup of it does not match that
-  lookup.
 
 Register port
 -------------
@@ -241,7 +252,7 @@ Register spaces
 Space   Name      Index
 ======= ========= ================================================================
 0       port      0 AGENT_ID [11:0]; 1 HOST_ID [11:0]; 2 CONTROL; 3 DROPPED
-                  [31:0], read only; 4 GENERATION [0], read only
+                  [31:0], read only, saturating; 4 GENERATION [0], read only
 1       decoder   ``{decoder[3:0], field[2:0]}``: field 0 base [23:0], field 1
                   size [23:0], field 2 control {granularity [7:5], ways [4:1],
                   enable [0]}. Reads return the shadow copy
@@ -255,6 +266,9 @@ CONTROL bit 0 enables tracker allocation. Writing 1 to CONTROL bit 1 commits
 every decoder's shadow copy to its active copy in the same cycle. It reads as
 0. A decoder routes only by its active copy.
 
+DROPPED counts the port's dropped completions. It stops at 2^32 - 1 and is
+cleared only by a core reset.
+
 The tables are single-ported SRAMs without a write mask. A write to target word
 0, or to rights words 0 to 2, only loads a staging register of the port. A
 write to target word 1 writes the whole row from the staging word and the data,
@@ -266,8 +280,48 @@ waits, the port holds back the west credit returns. The sender then runs out
 of credits, the first cycle without a west header carries the access, and the
 held credits go back afterwards, one per bit per cycle. Every register access
 is acknowledged within 60 core cycles plus the crossings, under any traffic.
-Headers already in the pipeline are looked up against the table as it was
-before a write that follows them, and headers behind it against the new row.
+
+Pipeline stages and collisions
+------------------------------
+
+Stage Hn of a header is cycle n, counted from 0 in the cycle the header is
+valid at the west pins. Stage Cn of a completion is counted likewise from the
+east pins. A table is read in the stage in which its row address is presented
+and latched by the macro. A header departs in H6, the cycle before it is valid
+at the east pins, which is cycle 6 only without contention.
+
+===== ===========================================================================
+Stage Access
+===== ===========================================================================
+H2    target table read by an address-routed header with a decoder hit, bus
+      table read by an ID-routed header, and a target or bus register access
+      in its slot
+H3    rights table read by a header with a decoder hit or an ID route, and a
+      rights register access in its slot
+H6    tracker entry written for a redirected non-posted header that departs
+C1    tracker entry read by a completion that looks up (the lookup)
+C2    match, rewrite, release or drop, and the first-response bit set
+===== ===========================================================================
+
+When two of these meet on one tracker entry E or one table row, the outcome is
+as follows.
+
+=================================================== ==============================================
+Collision                                           Outcome
+=================================================== ==============================================
+lookup of E in the cycle E is released, that is     no match. The completion is dropped, counted
+directly behind the completion that releases E      and its credit returned
+lookup of E in the cycle E is allocated             no match, because the register file returns
+                                                    the old row
+lookup of E in the cycle after E is allocated       match with the new request, rewritten with its
+                                                    saved values
+departure that needs an entry in the cycle E is     E is still taken in that cycle. It can be
+released                                            allocated from the next cycle on
+register write of a table row and a header that     cannot meet. The write takes the slot of one
+reads the row                                       header, in the stage where headers read that
+                                                    table. Headers ahead of the slot read the old
+                                                    row and headers behind it the new row
+=================================================== ==============================================
 
 Resets
 ------
@@ -277,15 +331,35 @@ ends. While it is asserted, and until the agent's synchronized release, the
 agent ignores ``west_hdrN_valid``, ``east_cplN_valid`` and the credit inputs,
 and drives every valid and credit output low. After a core reset:
 
-- queues, tracker valid bits, crossbar credit counters, DROPPED, port
-  registers and decoder enables are cleared, and the tracker is disabled;
+- queues, tracker valid and first-response bits, crossbar credit counters,
+  DROPPED, port registers and decoder enables are cleared, and the tracker is
+  disabled;
 - the tracker generation bit toggles, so a completion for a request sent before
-  the reset does not match;
+  the reset does not match. Its value after power-on is arbitrary;
 - table contents and decoder bases, sizes and codes are kept, and are valid
-  only if software rewrites them;
-- ``CREDIT_WAIT_CYCLES`` (8) cycles after its synchronized release, the agent
-  pulses each dedicated credit once and then one shared credit per cycle for 12
-  cycles.
+  only if software rewrites them.
+
+Cycle 0 is the first core cycle after the synchronized release. It begins at
+the second rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the
+third when the rise falls close to an edge.
+
+======== ====================================================================
+Cycle    Agent
+======== ====================================================================
+0        samples every channel input, so a header, a completion or a credit
+         pulse in this cycle is taken. Every valid and credit output is still
+         low
+8        one pulse on each of bits 0 to 3 of ``west_hdrN_credit``
+         (``CREDIT_WAIT_CYCLES``)
+9 to 20  one pulse per cycle on bit 4, the 12 shared credits
+======== ====================================================================
+
+A waiting table access holds these pulses back like any other credit return.
+
+A register access cut by a core reset is acknowledged, and a read returns 0. A
+cut write may or may not have taken effect. An access that reaches the core
+half of the bridge while the core is in reset waits and is carried out from
+cycle 0 on.
 
 The ends of each channel leave reset at most 4 core cycles apart, and every
 credit source waits 8 cycles after its own release before its first credit

@@ -9,8 +9,9 @@ more with one rule broken, which must fail with the expected message. It runs
 outside CI and installs nothing (apt package ``rumur``).
 
 The rules modelled are those of *Interface of quad_agent*, sections
-*Ordering and flow control*, *Completions* and *Resets*. Each model is cut to
-the smallest size at which requests still collide.
+*Ordering and flow control*, *Completions*, *Pipeline stages and collisions*
+and *Resets*. Each model is cut to the smallest size at which requests still
+collide.
 
 Message model
 -------------
@@ -156,57 +157,62 @@ Findings and decisions
 ----------------------
 
 Lookup in the cycle of a release
-  The three ordering rules do not cover a lookup in the same cycle as a
-  release of the same entry. In the counterexample a redirected NP takes the
-  entry, its last completion arrives, and an unexpected completion with the
-  same tag follows in the next cycle. The second one is looked up in C1 while
-  the first releases the entry in C2, so it matches a free entry (and a last
-  part would free an entry given out again in the next cycle). We added a
-  fourth rule, which the specification should state: a completion that looks
-  up entry E in the same cycle as a completion releases E does not match.
-  Bench case: a last completion followed back to back by a completion with
-  the same tag, which must be dropped, counted and have its credit returned.
+  The three ordering rules do not cover a lookup in the same cycle as a release
+  of the same entry. In the counterexample a redirected NP takes the entry, its
+  last completion arrives, and an unexpected completion with the same tag
+  follows in the next cycle. The second one is looked up in C1 while the first
+  releases the entry in C2, so it matches a free entry (and a last part would
+  free an entry given out again in the next cycle). We added a fourth rule: a
+  completion that looks up entry E in the same cycle as a completion releases E
+  does not match. The interface gives it in its table of collisions. Bench
+  case: a last completion followed back to back by a completion with the same
+  tag, which must be dropped, counted and have its credit returned.
 
 Cycle of the lookup
   We take the lookup to happen in C1, where the tracker row is addressed and
-  the valid bit is sampled. The rule on an entry allocated in the same cycle
-  as a lookup then covers the macro's read during write. If the valid bit is
-  read in C2 instead, a lookup one cycle after an allocation matches but is
-  rewritten with the row as it was before the allocation. The specification
-  should say that the lookup is the cycle in which the row is addressed.
-  Bench case: an unexpected completion whose lookup falls in the cycle of a
-  redirected NP's allocation of that entry (dropped) and in the cycle after
-  (rewritten with the new request's saved values).
+  the valid bit is sampled. The rule on an entry allocated in the same cycle as
+  a lookup then covers the macro's read during write. If the valid bit is read
+  in C2 instead, a lookup one cycle after an allocation matches but is
+  rewritten with the row as it was before the allocation. The interface defines
+  the lookup as C1, the cycle in which the row is addressed. The RTL reads the
+  valid flops in C2 and ignores an allocation of the same entry made in C1,
+  which gives this rule and the previous one together. Bench case: an
+  unexpected completion whose lookup falls in the cycle of a redirected NP's
+  allocation of that entry (dropped) and in the cycle after (rewritten with the
+  new request's saved values).
 
 Second CXL.mem response
   The "second response" release needs a bit per entry that says the first
   response has passed, and the tracker entry fields have no such bit. If it
-  were kept in the tracker row, a second response right behind the first
-  would read it before the first wrote it, and the entry would never be
-  freed. We keep it in flops beside the valid bit, with the same timing. The
-  pipeline model does not carry CXL.mem responses, so this timing is not
-  checked. Bench case: a redirected opcode 1 Req answered by two back-to-back
-  responses, after which the entry must be free.
+  were kept in the tracker row, a second response right behind the first would
+  read it before the first wrote it, and the entry would never be freed. We
+  keep it in flops beside the valid bit, with the same timing, and the
+  interface says so in section *Completions*. The pipeline model does not carry
+  CXL.mem responses, so this timing is not checked. Bench case: a redirected
+  opcode 1 Req answered by two back-to-back responses, after which the entry
+  must be free.
 
 Byte count of a 4 KB read
   Found while writing the release rule, not by the checker, which takes the
-  CXL.io fields abstractly. ``bcount`` has 12 bits. If it follows PCIe, where
-  0 means 4096, the first of two completions of a 4 KB read has bcount 0 and
-  frees the entry early. The specification should state the encoding and
-  leave bcount 0 out of the release rule. Bench case: a redirected 4 KB read
-  answered by two 2 KB completions.
+  CXL.io fields abstractly. ``bcount`` has 12 bits. If it follows PCIe, where 0
+  means 4096, the first of two completions of a 4 KB read has bcount 0 and
+  frees the entry early. The interface now states that 0 stands for 4096 and
+  that bcount 0 never releases by count, and the completion path, the
+  reference model and the release cases follow it. Bench case: a release case
+  of a one-DW completion with bcount 0, which must not release.
 
 Tracker disabled after reset
-  A redirected non-posted header waits while the tracker is disabled, and
-  holds its credit. With the tracker never enabled, the queue cannot drain. The
-  specification should say that such headers wait for the enable. Bench case:
-  a redirected NP sent before the enable, which leaves once it is set.
+  A redirected non-posted header waits while the tracker is disabled, and holds
+  its credit. With the tracker never enabled, the queue cannot drain. The
+  interface lists the enable among the departure conditions. Bench case: a
+  redirected NP sent before the enable, which leaves once it is set.
 
 Order within a class
   A forwarded Req or NP may pass an older redirected header of its class that
   waits for a tracker entry. The rules allow this, and only P keeps its order.
-  The specification should say so. Bench case: tracker exhausted, a
-  redirected NP followed by a forwarded NP, which leaves first.
+  The interface says so in section *Ordering and flow control*. Bench case:
+  tracker exhausted, a redirected NP followed by a forwarded NP, which leaves
+  first.
 
 Credit wait after reset
   With partners up to 4 cycles apart, no credit reaches an end in reset with

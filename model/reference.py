@@ -236,7 +236,8 @@ def io_release(completion):
     status = get_field(completion, CPL_FIELDS, "status")
     bcount = get_field(completion, CPL_FIELDS, "bcount")
     laddr = get_field(completion, CPL_FIELDS, "laddr")
-    return length == 0 or status != 0 or bcount <= 4 * length - (laddr & 3)
+    # A byte count of 0 stands for 4096, which no single completion carries.
+    return length == 0 or status != 0 or (bcount != 0 and bcount <= 4 * length - (laddr & 3))
 
 
 def mem_release(two_responses, responses_before):

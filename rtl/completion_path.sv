@@ -67,8 +67,11 @@ module completion_path
   logic        io_last;
   logic        mem_last;
 
+  // A byte count of 0 stands for 4096, more than one completion carries, so
+  // it never releases by count.
   assign bytes_carried = {1'b0, c1_data[CPL_LEN_LO +: 10], 2'b00} - {11'b0, c1_data[CPL_LADDR_LO +: 2]};
-  assign io_last       = (c1_data[CPL_LEN_LO +: 10] == 10'd0) | (c1_data[CPL_STATUS_LO +: 3] != 3'd0) | ({1'b0, c1_data[CPL_BCOUNT_LO +: 12]} <= bytes_carried);
+  assign io_last       = (c1_data[CPL_LEN_LO +: 10] == 10'd0) | (c1_data[CPL_STATUS_LO +: 3] != 3'd0) |
+                         ((c1_data[CPL_BCOUNT_LO +: 12] != 12'd0) & ({1'b0, c1_data[CPL_BCOUNT_LO +: 12]} <= bytes_carried));
   assign mem_last      = ~entry_data[TRACK_TWO] | entry_first;
   assign release_valid = match & (entry_data[TRACK_IO] ? io_last : mem_last);
   assign first_valid   = match & ~entry_data[TRACK_IO] & entry_data[TRACK_TWO] & ~entry_first;

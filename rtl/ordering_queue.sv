@@ -111,6 +111,34 @@ module ordering_queue
     assign barrier_queued[i]  = valid[i] & redirected[i] & (is_rwd[i] | is_posted[i]);
   end
 
+  // ORDERING STATE
+  // Whether an older posted header or an older redirected barrier is still
+  // queued is kept in a flop per entry. It is prepared from the entries that
+  // stay, so that the departure select is not one more AND-OR deep.
+  logic [ENTRIES-1:0] older_posted;
+  logic [ENTRIES-1:0] older_barrier;
+  logic [ENTRIES-1:0] posted_staying;
+  logic [ENTRIES-1:0] barrier_staying;
+
+  assign posted_staying  = posted_queued & ~depart_select;
+  assign barrier_staying = barrier_queued & ~depart_select;
+
+  // Every entry still queued is older than the one written.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        older_posted[i]  <= 1'b0;
+        older_barrier[i] <= 1'b0;
+      end else if (write_entry[i]) begin
+        older_posted[i]  <= |posted_staying;
+        older_barrier[i] <= |barrier_staying;
+      end else begin
+        older_posted[i]  <= |(older[i] & posted_staying);
+        older_barrier[i] <= |(older[i] & barrier_staying);
+      end
+    end
+  end
+
   // CROSSBAR CREDIT COUNTERS
   logic [3:0][4:0] credit_count;
   logic [3:0]      credit_available;
@@ -145,17 +173,13 @@ module ordering_queue
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_eligible
     logic has_credit;
-    logic older_posted;
-    logic older_barrier;
     logic ordering_blocked;
     logic tracker_blocked;
 
     assign has_credit       = credit_available[payload[i][HDR_CLASS_LO +: 2]];
-    assign older_posted     = |(older[i] & posted_queued);
-    assign older_barrier    = |(older[i] & barrier_queued);
-    assign ordering_blocked = (is_nonposted_io[i] & older_posted) | ((is_req[i] | is_posted[i]) & older_barrier);
+    assign ordering_blocked = (is_nonposted_io[i] & older_posted[i]) | ((is_req[i] | is_posted[i]) & older_barrier[i]);
     assign tracker_blocked  = allocates[i] & ~tracker_ready;
-    assign eligible[i]      = ~rst & valid[i] & has_credit & ~ordering_blocked & ~tracker_blocked;
+    assign eligible[i]      = valid[i] & has_credit & ~ordering_blocked & ~tracker_blocked;
   end
 
   // OLDEST ELIGIBLE
@@ -236,8 +260,10 @@ module ordering_queue
   end
 
   // EAST OUTPUT REGISTER
+  // The reset arrives late through its tree, so it gates only the output
+  // register. Every state flop that a departure moves is reset first.
   always_ff @(posedge clk) begin
-    east_valid <= depart;
+    east_valid <= depart & ~rst;
   end
 
   always_ff @(posedge clk) begin

@@ -41,37 +41,75 @@ module redirect_tracker
   end
 
   // LOWEST FREE ENTRY
+  // The entry to allocate and the ready flag are flops. Their next values are
+  // prepared from the entry state, and the late allocation and release only
+  // steer the last mux.
   logic [TRACKER_ENTRIES-1:0] valid;
-  logic [GROUPS-1:0]          group_free;
-  logic [GROUPS-1:0][2:0]     group_index;
-  logic [2:0]                 first_group;
+  logic [TRACKER_ENTRIES-1:0] free_now;
+  logic [TRACKER_ENTRIES-1:0] free_after_alloc;
+  logic                       free_available;
+  logic                       one_free;
+  logic                       two_free;
+  logic [TRACKER_INDEX_W-1:0] second_entry;
+  logic [TRACKER_INDEX_W-1:0] lookup_entry_q;
+  logic [TRACKER_INDEX_W-1:0] released_entry;
+  logic                       release_taken;
+  logic [TRACKER_INDEX_W-1:0] entry_kept;
+  logic [TRACKER_INDEX_W-1:0] entry_allocated;
 
-  always_comb begin
+  function automatic logic [TRACKER_INDEX_W:0] lowest(logic [TRACKER_ENTRIES-1:0] free);
+    logic [GROUPS-1:0]      group_free;
+    logic [GROUPS-1:0][2:0] group_index;
+    logic [2:0]             first_group;
+
     for (int g = 0; g < GROUPS; g++) begin
-      group_free[g]  = ~&valid[g*GROUP_W +: GROUP_W];
+      group_free[g]  = |free[g*GROUP_W +: GROUP_W];
       group_index[g] = 3'd0;
       for (int b = GROUP_W - 1; b >= 0; b--) begin
-        if (!valid[g*GROUP_W + b]) begin
+        if (free[g*GROUP_W + b]) begin
           group_index[g] = 3'(b);
         end
       end
     end
-  end
-
-  always_comb begin
     first_group = 3'd0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
       if (group_free[g]) begin
         first_group = 3'(g);
       end
     end
+    return {|group_free, first_group, group_index[first_group]};
+  endfunction
+
+  assign free_now         = ~valid;
+  assign free_after_alloc = free_now & ~(TRACKER_ENTRIES'(1) << alloc_entry);
+  assign one_free         = |free_now;
+  assign {two_free, second_entry} = lowest(free_after_alloc);
+
+  // A release frees the entry looked up in C1, which is lower or higher than
+  // the candidates.
+  assign released_entry  = lookup_entry_q;
+  assign release_taken   = release_valid & valid[released_entry];
+  assign entry_kept      = (~one_free | released_entry < alloc_entry) ? released_entry : alloc_entry;
+  assign entry_allocated = (~two_free | released_entry < second_entry) ? released_entry : second_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_entry    <= '0;
+      free_available <= 1'b1;
+    end else begin
+      case ({alloc_valid, release_taken})
+        2'b00:   alloc_entry <= alloc_entry;
+        2'b01:   alloc_entry <= entry_kept;
+        2'b10:   alloc_entry <= second_entry;
+        default: alloc_entry <= entry_allocated;
+      endcase
+      free_available <= two_free | (one_free & ~alloc_valid) | release_taken;
+    end
   end
 
-  assign alloc_entry   = {first_group, group_index[first_group]};
-  assign tracker_ready = tracker_enable & |group_free;
+  assign tracker_ready = tracker_enable & free_available;
 
   // LOOKUP STAGE
-  logic [TRACKER_INDEX_W-1:0] lookup_entry_q;
   logic [TRACKER_INDEX_W-1:0] alloc_entry_q;
   logic                       alloc_valid_q;
   logic [TRACKER_ENTRIES-1:0] first;

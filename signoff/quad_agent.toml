@@ -9,13 +9,11 @@ gds = "build/flow/results/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/quad_agent.sdc"]
-vars = { MODE = "func" }
+sdc = ["flow/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/quad_agent.sdc"]
-vars = { MODE = "shift" }
+sdc = ["flow/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -94,7 +94,7 @@ package bench_pkg;
     status = int'(data[CPL_STATUS_LO +: 3]);
     bcount = int'(data[CPL_BCOUNT_LO +: 12]);
     laddr  = int'(data[CPL_LADDR_LO +: 2]);
-    return length == 0 || status != 0 || bcount <= 4 * length - laddr;
+    return length == 0 || status != 0 || (bcount != 0 && bcount <= 4 * length - laddr);
   endfunction
 
   // REGISTER ADDRESSES

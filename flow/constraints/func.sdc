@@ -1,6 +1,6 @@
 # Sign-off reads this file in its func mode with SIGNOFF_MODE set. The flow
-# reads it without, and then leaves scan_en and test_mode free so that the
-# shift paths are timed and get hold repair.
+# reads it without, and then leaves scan_en free so that the shift paths are
+# timed and get hold repair.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -31,10 +31,12 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64
 }
 
 # MODE
-# Functional mode holds the test pins low. The flow leaves them free.
+# test_mode is static, so it is held low here and its value 1 is timed by
+# the shift constraints. The flow leaves scan_en free so that the shift
+# paths get hold repair. Functional mode holds it low.
+set_case_analysis 0 [get_ports test_mode]
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS

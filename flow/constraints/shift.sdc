@@ -27,8 +27,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 2 [get_ports west_*]
-set_load 4 [get_ports {east_* reg_* scan_* test_mode core_* mgmt_*}]
+set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core]
