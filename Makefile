@@ -18,7 +18,7 @@ lint:
 	  macros/*.sv $$(bash tb/kit_models.sh build/kit)
 
 signoff-ci:
-	signoff run signoff/quad_agent.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 signoff-early: place
 	signoff run signoff/quad_agent.toml --early build/flow/results/3_place.odb

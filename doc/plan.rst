@@ -12,8 +12,8 @@ Payloads never enter the block.
 
 The switch carries eight agents, one per quad of its 32 ports, so every square
 micrometre of this block is paid for eight times and die cost sets the
-utilization. The agent is one flat ASAP7 block of about 50,000 cells and 16 SRAM
-macros, closed at 1.06 GHz. What is seen at the pins and in the registers is
+utilization. The agent is one flat ASAP7 block of about 72,000 cells (50,000 were
+planned, see "Size and the decoder count") and 16 SRAM macros, closed at 1.06 GHz. What is seen at the pins and in the registers is
 given in "Interface of quad_agent". This page says how the block is built.
 
 Clocks, resets and modes
@@ -291,8 +291,11 @@ and a decoder costs about 450 cells. The rule is as follows.
 - If the count is still far from 50,000 at that value, the planned size is
   corrected. The design is neither padded nor cut.
 
-Throughput does not depend on the decoder count. The measured count and the
-value chosen are in the runs record of the first synthesis.
+Throughput does not depend on the decoder count. The flat netlist counted
+71,215 cells at 4 decoders in the first synthesis, and 80,636 at 8 on a later
+RTL, so ``DECODERS`` is 4 and the planned size is corrected to about 72,000
+cells. The ordering queues hold 30,000 of them. The runs record "First
+synthesis and the decoder count" gives the count of each unit.
 
 Floorplan
 ---------

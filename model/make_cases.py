@@ -230,6 +230,34 @@ def decode_records(port, config, rng):
     return records
 
 
+# DECODE EDGES
+# Bases are the complements of those of the decode layout, so that the upper
+# address bits of the range compares are also seen set at a boundary.
+EDGE_SIZE = 0x10
+
+
+def edge_config(port, rng):
+    config = PortConfig(agent_id=0xD00 | (port << 4) | 0x5, host_id=0x0D0 | port)
+    config.decoders = [Decoder(base=~base & 0xFFFFFF, size=EDGE_SIZE, enable=1, ways=ways, granularity=granularity)
+                       for base, _, _, ways, granularity in DECODE_LAYOUT[port]]
+    for number, decoder in enumerate(config.decoders):
+        for way in range(way_count(decoder.ways)):
+            pbr = ((0x80 + 4 * port + number) << 4) | way
+            config.target[number * 16 + way] = target_entry(pbr, rng.randrange(1 << 24))
+            set_rights(config, pbr, 0xFF)
+    return config
+
+
+def edge_records(port, config, rng):
+    records = []
+    for decoder in config.decoders:
+        for addr in addresses_for_decoder(rng, decoder, per_way=1):
+            for cls in (CLASS_REQ, rng.choice((CLASS_P, CLASS_NP))):
+                header = random_header(rng, cls, addr, opcode=rng.choice((0, 2, 5)))
+                records.append(header_record(port, header, route(config, header)))
+    return records
+
+
 # RIGHTS CONFIGURATION
 def rights_config(port, rng):
     config = PortConfig(agent_id=0xC00 | (port << 4) | 0x3, host_id=0x0E0 | port)
@@ -392,6 +420,16 @@ def main():
     write_config("swap_commit.hex", commits)
 
     write_file("release_cases.hex", release_cases(rng), 33)
+
+    # A generator of its own keeps the earlier files unchanged.
+    rng = random.Random(20260102)
+    writes, records = [], []
+    for port in range(4):
+        config = edge_config(port, rng)
+        writes += config_writes(port, config)
+        records += edge_records(port, config, rng)
+    write_config("decode_edge_config.hex", writes)
+    write_headers("decode_edge_headers.hex", records)
 
 
 if __name__ == "__main__":

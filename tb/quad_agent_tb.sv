@@ -9,6 +9,7 @@ module quad_agent_tb;
   localparam real MGMT_PERIOD_NS = 4.0;
   localparam int  HEADER_LATENCY = 7;
   localparam int  COMPLETION_LATENCY = 5;
+  localparam int  DROP_BURST = 16500;  // carries DROPPED past bit 14
 
   // CLOCKS AND RESETS
   real  period_ns;
@@ -141,6 +142,7 @@ module quad_agent_tb;
   longint           flight_sent   [PORTS][SLOTS];
   logic [HDR_W-1:0] flight_header [PORTS][SLOTS];
   int               flight_entry  [PORTS][SLOTS];
+  int               flight_latency[PORTS][SLOTS];
   int               order         [PORTS][$];
 
   // CROSSBAR, HEADER CREDITS
@@ -580,6 +582,7 @@ module quad_agent_tb;
       tracker_allocate(p, slot, tag);
 
     latency = int'(cycle - flight_sent[p][slot]);
+    flight_latency[p][slot] = latency;
     if (measure_latency) begin
       if (latency > header_latency_max)
         header_latency_max = latency;
@@ -1195,7 +1198,7 @@ module quad_agent_tb;
   endtask
 
   // RUN: DECODE AND RIGHTS
-  task automatic run_directed();
+  task automatic send_every_vector();
     for (int p = 0; p < PORTS; p++) begin
       auto_cpl[p] = 1'b1;
       foreach (pool_all[p][i])
@@ -1204,6 +1207,15 @@ module quad_agent_tb;
     for (int p = 0; p < PORTS; p++)
       wait_departed(p, 4000);
     quiesce();
+  endtask
+
+  task automatic run_directed();
+    send_every_vector();
+    if (test_name == "decode") begin
+      load_config("decode_edge_config.hex", 1'b0);
+      read_vectors("decode_edge_headers.hex");
+      send_every_vector();
+    end
   endtask
 
   // RUN: TRACKER
@@ -1226,10 +1238,28 @@ module quad_agent_tb;
     int entry;
     int waiting;
     int posted;
+    int pair [2];
     logic [HDR_W-1:0] header;
     logic [CPL_W-1:0] data;
 
     auto_cpl[p] = 1'b0;
+
+    // two responses on every entry
+    for (int i = 0; i < TRACKER_ENTRIES; i++)
+      void'(push_header(p, with_opcode(pick(p, POOL_TRACKED_CLASS, i % 2), MEM_OPCODE_TWO_RESPONSES)));
+    wait_departed(p, 3000);
+    if (valid_entries(p) != TRACKER_ENTRIES)
+      fail($sformatf("port %0d: %0d tracker entries taken, expected all", p, valid_entries(p)));
+    for (int round = 0; round < 2; round++) begin
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        data = cpl_make('0, 16'($urandom), '0, 1'($urandom), 3'($urandom), 12'($urandom), 10'($urandom),
+                        7'($urandom));
+        push_cpl(p, cpl_with_lookup(data, agent_id[p], generation[p], 6'(e)), 0, -1);
+      end
+      wait_completions(p, 3000);
+      if (valid_entries(p) != (round == 0 ? TRACKER_ENTRIES : 0))
+        fail($sformatf("port %0d: model holds %0d entries after response round %0d", p, valid_entries(p), round));
+    end
 
     // scarce entries
     for (int i = 0; i < 62; i++)
@@ -1324,10 +1354,33 @@ module quad_agent_tb;
     end
     wait_departed(p, 300);
 
+    // The last two free entries, every entry in turn. Nothing else contends, so
+    // both requests must leave at the uncontended latency.
+    for (int e = 1; e < TRACKER_ENTRIES; e++) begin
+      push_responses(p, e - 1, 0, 0);
+      push_responses(p, e, 0, 0);
+      wait_completions(p, 300);
+      for (int i = 0; i < 2; i++)
+        pair[i] = push_header(p, pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP)));
+      wait_departed(p, 300);
+      if (valid_entries(p) != TRACKER_ENTRIES)
+        fail($sformatf("port %0d: %0d tracker entries taken after refilling entries %0d and %0d", p,
+                       valid_entries(p), e - 1, e));
+      for (int i = 0; i < 2; i++)
+        if (flight_latency[p][pair[i] % SLOTS] != HEADER_LATENCY)
+          fail($sformatf("port %0d: request %0d into a freed entry took %0d cycles", p, pair[i],
+                         flight_latency[p][pair[i] % SLOTS]));
+    end
+
     for (int e = 0; e < 64; e++)
       if (tr_valid[p][e])
         push_responses(p, e, 0, $urandom_range(1));
     wait_completions(p, 3000);
+
+    // stale completions back to back
+    for (int i = 0; i < DROP_BURST; i++)
+      push_cpl(p, partial_cpl(p, i % TRACKER_ENTRIES, ~generation[p]), 0, -1);
+    wait_completions(p, 2 * DROP_BURST);
     auto_cpl[p] = 1'b1;
   endtask
 
@@ -1461,6 +1514,7 @@ module quad_agent_tb;
   task automatic run_registers();
     int rows_target[$];
     int rows_wide[$];
+    logic [31:0] decoder_words [12];
     logic [31:0] data;
     logic [31:0] previous;
     logic [15:0] address;
@@ -1488,6 +1542,20 @@ module quad_agent_tb;
       end
       reg_expect(reg_address(p, SPACE_DECODER, 3), '0);
       reg_expect(reg_address(p, SPACE_DECODER, 15 * 8), '0);
+
+      // decoder indexes with a bit of [10:7] set select no decoder
+      for (int i = 0; i < 12; i++)
+        reg_rd(reg_address(p, SPACE_DECODER, 11'((i / 3) * 8 + i % 3)), decoder_words[i]);
+      for (int b = 7; b < 11; b++) begin
+        for (int i = 0; i < 12; i++) begin
+          address = reg_address(p, SPACE_DECODER, 11'((1 << b) | ((i / 3) * 8 + i % 3)));
+          reg_wr(address, ~decoder_words[i]);
+          if (i % 3 == b % 3)
+            reg_expect(address, '0);
+        end
+      end
+      for (int i = 0; i < 12; i++)
+        reg_expect(reg_address(p, SPACE_DECODER, 11'((i / 3) * 8 + i % 3)), decoder_words[i]);
       for (int space = 5; space < 8; space++)
         reg_expect(reg_address(p, 3'(space), 0), '0);
       previous = agent_id[p];
@@ -1623,8 +1691,12 @@ module quad_agent_tb;
     int  miss [PORTS];
     int  held [PORTS];
     int  passing [PORTS];
+    int  credit_wait [PORTS];
     int  entry;
     logic [31:0] data;
+    logic [15:0] cut_address;
+    logic [31:0] cut_data;
+    bit  cut_done;
 
     for (int p = 0; p < PORTS; p++)
       set_traffic(p, 2, 1'b1, 1'b1);
@@ -1646,6 +1718,22 @@ module quad_agent_tb;
       stale_generation[p] = generation[p];
     end
 
+    // A rights read needs a slot of the pipeline, so under traffic it is still in
+    // the slice two mgmt cycles after the request. The reset cuts it there.
+    cut_address = reg_address(1, SPACE_RIGHTS, 11'(8'h21 << 2));
+    if (config_value(cut_address) == '0)
+      fail("rights row of the cut read holds no right bits");
+    cut_done = 1'b0;
+    fork
+      begin
+        real spent;
+        reg_access(1'b0, cut_address, '0, cut_data, spent);
+        cut_done = 1'b1;
+      end
+    join_none
+    wait (reg_req === 1'b1);
+    #(2.0 * MGMT_PERIOD_NS);
+
     // reset in mid-traffic, with a header and a completion ready for the first allowed cycle
     assert_core_reset();
     for (int p = 0; p < PORTS; p++) begin
@@ -1663,7 +1751,11 @@ module quad_agent_tb;
           fail($sformatf("port %0d: dedicated credit of class %0d not granted after reset", p, c));
       if (shared_held[p] != SHARED_CREDITS || owed_shared[p] != 0)
         fail($sformatf("port %0d: %0d shared credits after reset, expected %0d", p, shared_held[p], SHARED_CREDITS));
+      credit_wait[p] = int'(first_credit_cycle[p] - reset_release_cycle);
     end
+    wait (cut_done);
+    if (cut_data !== '0)
+      fail($sformatf("read cut by the core reset returned %h, expected 0", cut_data));
 
     // state after reset
     for (int p = 0; p < PORTS; p++) begin
@@ -1709,6 +1801,29 @@ module quad_agent_tb;
     for (int p = 0; p < PORTS; p++)
       if (dropped_expected[p] != 2)
         fail($sformatf("port %0d: bench expects %0d drops, scenario needs 2", p, dropped_expected[p]));
+
+    // Reset in mid-traffic with the synchronizers bypassed. Without their two
+    // stages the credits come two cycles sooner.
+    for (int p = 0; p < PORTS; p++)
+      set_traffic(p, 2, 1'b1, 1'b1);
+    wait_cycles(100);
+    test_mode = 1'b1;
+    assert_core_reset();
+    wait_cycles(12);
+    release_core_reset();
+    wait_cycles(60);
+    test_mode = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_credit_cycle[p] - reset_release_cycle != longint'(credit_wait[p] - 2))
+        fail($sformatf("port %0d: first west credit %0d cycles after a bypassed reset, %0d through the synchronizers",
+                       p, first_credit_cycle[p] - reset_release_cycle, credit_wait[p]));
+      for (int c = 0; c < 4; c++)
+        if (!ded_held[p][c] || owed_ded[p][c] != 0)
+          fail($sformatf("port %0d: dedicated credit of class %0d not granted after the bypassed reset", p, c));
+      if (shared_held[p] != SHARED_CREDITS || owed_shared[p] != 0)
+        fail($sformatf("port %0d: %0d shared credits after the bypassed reset", p, shared_held[p]));
+    end
+    load_config("base_config.hex", 1'b0);
 
     for (int p = 0; p < PORTS; p++)
       set_traffic(p, 2, 1'b1, 1'b1);
@@ -1761,6 +1876,27 @@ module quad_agent_tb;
     reg_timed(1'b1, reg_address(3, SPACE_BUS, 241), data, '0);
     reg_timed(1'b0, reg_address(3, SPACE_BUS, 241), '0, data);
     reg_timed(1'b0, reg_address(0, SPACE_PORT, REG_HOST_ID), '0, config_value(reg_address(0, SPACE_PORT, REG_HOST_ID)));
+
+    // A short mgmt reset while a rights read waits for a slot under traffic. The
+    // read stays in the configuration network, and the next access, to another
+    // port, must wait for it and return its own data.
+    @(negedge mgmt_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = reg_address(1, SPACE_RIGHTS, 11'(8'h21 << 2));
+    reg_wdata = '0;
+    repeat (2) @(posedge mgmt_clk);
+    #0.7;
+    if (reg_ack !== 1'b0)
+      fail("table read acknowledged before the mgmt reset could cut it");
+    mgmt_rst_n = 1'b0;
+    reg_req = 1'b0;
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    reg_access(1'b0, reg_address(2, SPACE_PORT, REG_HOST_ID), '0, data, elapsed, 1'b1);
+    if (data !== config_value(reg_address(2, SPACE_PORT, REG_HOST_ID)))
+      fail($sformatf("access behind a cut table read returned %h, expected %h", data,
+                     config_value(reg_address(2, SPACE_PORT, REG_HOST_ID))));
     wait_cycles(200);
     quiesce();
   endtask

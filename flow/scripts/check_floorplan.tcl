@@ -16,7 +16,7 @@ set failures 0
 
 proc check {condition message} {
   global failures
-  if {$condition} {
+  if {[uplevel 1 [list expr $condition]]} {
     utl::report "PASS $message"
   } else {
     utl::report "FAIL $message"
@@ -36,19 +36,21 @@ proc is_tap {inst} {
 # UTILIZATION
 # The start is judged on the floorplan as it enters placement, scan flops in
 # and taps out. The placed figure is reported beside it.
-read_db $::env(FLOORPLAN_DB)
-set block [ord::get_db_block]
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
+set block [[$floorplan_db getChip] getBlock]
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / pow([$block getDbUnitsPerMicron], 2)}]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {[is_tap $inst]} continue
-  set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + [$box getDX] * double([$box getDY]) / ($dbu * $dbu)}]
 }
 set start [expr {100.0 * $cell_area / $core_area}]
 set target [dict get $settings START_UTILIZATION]
 check {abs($start - $target) <= 1.0} [format "start utilization %.1f%% against %s%%" $start $target]
-[ord::get_db] clear
 
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]

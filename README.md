@@ -2,29 +2,46 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in. The physical flow scripts are written but have not yet run through placement on this design, so there is no layout picture and no timing result yet.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the flow runs through placement with timing repair. The clock tree, routing, GDS and a complete sign-off run have not been done yet.
+
+![Placed quad_agent, run place-3](doc/figures/placement.png)
+
+The placed block of run `place-3` (commit `d447fa6`): the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the station registers of the bus plan along the west and east edges. The core is 283.88 x 142.02 um.
 
 ## Targets against results
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Header rate, per port per cycle | at least 1.0 | 1.0 | bench `test=workload`, `signoff --only bench` |
+| Header rate, per port per cycle | at least 1.0 | 1.0 | bench `test=workload`, `make signoff-ci` |
 | Completion rate, per port per cycle | at least 1.0 | 1.0 | bench `test=workload` |
 | Header latency, west to east pins | at most 9 cycles | 7 | bench `test=latency` |
 | Completion latency, east to west pins | at most 5 cycles | 5 | bench `test=latency` |
-| Setup and hold at 943 ps, SS and FF | met | not measured | flow not run yet |
-| Starting utilization | 56% | not measured | flow not run yet |
-| SLVT share | at most 25% | not measured | flow not run yet |
-| Static IR drop | 2% per rail | not measured | flow not run yet |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `make signoff-ci` |
+| Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
+| Cells | about 50,000 planned, 100,000 limit | 72,055 at `DECODERS` = 4 | `place-3`, see `runs/synth-1.rst` |
+| Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -47.4 ps) | `place-3` |
+| Setup and hold at 943 ps, SS and FF, routed | met | not measured | no routed database yet |
+| Starting utilization | 56% | 56.0% (58.1% after repair) | `place-3` |
+| SLVT share | at most 25% | 0.5% after placement | `place-3` |
+| Static IR drop | 2% per rail | not measured | no routed database yet |
+
+The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates.
 
 ## Use
 
-The test command is `make test` (lint, then `signoff run signoff/quad_agent.toml --only lock,design,bench`). CI runs it through `.ci/run`.
+The test command is `make test`. CI runs it through `.ci/run`. It runs:
 
 - `make lint`: Verilator lint of the RTL.
+- `make signoff-ci`: `signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage`.
+- `make ci-flow`: the flow through placement and timing repair (about 30 minutes on 8 threads), then the placement checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check, each of the two also run once on a bad input that must fail, `signoff run --early` on the placed database, and the placement report.
+
+Other targets:
+
 - `make model`: the Murphi models of the ordering queue and the pipeline (needs the Debian package rumur). It runs outside CI.
 - `make cases`: regenerates `tests/cases` from the Python reference model.
-- `make synth floorplan place`: the flow on OpenROAD-flow-scripts, results in `build/flow`.
+- `make synth floorplan place`: the flow on OpenROAD-flow-scripts, results in `build/flow`. A stage reruns when the content of its inputs changes.
+- `make place-report`: timing, H3 path, utilization, SLVT share and region density of the placed database.
+- `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
 
 ## Tools
 
@@ -37,6 +54,15 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 - `doc/design_review.rst`: review findings and their fixes.
 - `doc/model.rst`: the protocol models and what they found.
 
+## Runs
+
+`runs/runs.csv` lists the runs and `runs/*.rst` records each run that decided something.
+
 ## Open
 
-See `signoff/pending` and `tb/pending`. The flow through placement, its CI stage, the early sign-off run, mutants and coverage are not in CI yet.
+- The clock tree, routing, GDS and the complete sign-off run (all checks, both modes, every corner) have not been run.
+- The project's own scripts for the scan shift simulation through every chain, the four-state Icarus check after reset, and the bus plan against the routed database are not written yet.
+- The tracker's generation bit has no reset, so in a four-state simulation it is unknown after power-on, and so is the match of the first completions that look up. The interface states that its value after power-on is arbitrary.
+- The cell count is 72,055 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
+- Two mutants survive (the bridge's write flag between accesses, and the inverted clock of one queue entry's gate). Neither is thought to change an output, but the sign-off command could not prove it.
+- The RTL is not frozen.
