@@ -62,6 +62,60 @@ foreach inst [$block getInsts] {
 }
 utl::report [format "INFO placed utilization %.1f%% with taps and repair buffers" [expr {100.0 * $placed_area / $core_area}]]
 
+# REGIONS
+# The west region ends at the target column and the east region begins at
+# the east edge of the rights tables. Densities count standard cells over
+# the free area of each region. SLVT is counted over logic cells.
+set core [$block getCoreArea]
+set array_left [$core xMax]
+set array_right [$core xMin]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_area [expr {$macro_area + [area_um2 [$inst getBBox]]}]
+  if {[string match fakeregfile* [[$inst getMaster] getName]]} continue
+  set array_left [expr {min($array_left, [[$inst getBBox] xMin])}]
+  set array_right [expr {max($array_right, [[$inst getBBox] xMax])}]
+}
+set regions [list west [$core xMin] $array_left array $array_left $array_right east $array_right [$core xMax]]
+foreach {name low high} $regions {
+  dict set cells $name 0.0
+  dict set blocked $name 0.0
+}
+set total_cells 0.0
+set slvt 0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach {name low high} $regions {
+    if {$x >= $low && $x < $high} break
+  }
+  if {[$master isBlock]} {
+    dict set blocked $name [expr {[dict get $blocked $name] + [area_um2 $box]}]
+    continue
+  }
+  dict set cells $name [expr {[dict get $cells $name] + [area_um2 $box]}]
+  set total_cells [expr {$total_cells + [area_um2 $box]}]
+  if {[$master getType] eq "CORE"} {
+    incr count
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+
+utl::report [format "INFO core %.2f x %.2f um, standard cells %.0f um2, macros %.0f um2" \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $total_cells $macro_area]
+set share [expr {100.0 * $slvt / $count}]
+check {$share <= 25.0} [format "SLVT share %.1f%% of %d cells, at most 25%%" $share $count]
+foreach {name low high} $regions {
+  set area [expr {($high - $low) * double([$core dy]) / ($dbu * $dbu)}]
+  set density [expr {100.0 * [dict get $cells $name] / ($area - [dict get $blocked $name])}]
+  check {$density <= 60.0} [format "%s region %.1f um wide at %.1f%% cell density, at most 60%%" $name [expr {($high - $low) / double($dbu)}] $density]
+}
+
 # MACROS
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 check {[llength $macros] == 16} "[llength $macros] macros"

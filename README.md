@@ -40,7 +40,8 @@ Other targets:
 - `make model`: the Murphi models of the ordering queue and the pipeline (needs the Debian package rumur). It runs outside CI.
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan place`: the flow on OpenROAD-flow-scripts, results in `build/flow`. A stage reruns when the content of its inputs changes.
-- `make place-report`: timing, H3 path, utilization, SLVT share and region density of the placed database.
+- `make place-report`: timing and the H3 path of the placed database.
+- `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers).
 - `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
 
 ## Tools
