@@ -84,22 +84,28 @@ Bench runs are named by their test, and runs records by their title.
      - The completion queues were removed. Each region's width is derived from
        its own cell area at no more than 60% local density, which gives about
        60, 150 and 80 um.
-     - The density of each region in the first placement run record.
+     - The density of each region in the runs records "First placement"
+       (51.0%, 43.2% and 44.1%) and "Core reset out of the departure select"
+       (52.0%, 39.8% and 46.1%), and the floorplan check, which fails a
+       region above 60%.
    * - DR-8
      - The outline was sized from the synthesized area before the swap to scan
        flops, so placement would start near 63% and not 56%.
      - medium
      - The outline is sized from the netlist as it enters placement, with scan
        flops in and no repair buffers.
-     - The utilization in the first placement run record.
+     - The utilization in the runs record "First placement" (56.0% at the
+       start, 58.4% placed) and the floorplan check, which holds the start to
+       56% within one point.
    * - DR-9
      - Above 8 decoders the target tables become 256x64, and four of them in a
        column are 168 um tall against a macro array of 86 um.
      - medium
      - Above 8 decoders the target tables stand in two pairs like the bus
        tables.
-     - The floorplan check script (``flow/scripts/check_floorplan``) at the
-       chosen decoder count.
+     - The floorplan check script (``flow/scripts/check_floorplan.tcl``) at
+       the chosen count of 4 decoders, where the target tables stand in one
+       column. The two-pair arrangement above 8 decoders has not been run.
    * - DR-10
      - A fallback that latched the tracker address at the east pins needed the
        trackers within 30 um of the edge, but they sit about 50 um in. The
@@ -116,7 +122,9 @@ Bench runs are named by their test, and runs records by their title.
      - low
      - The H3 path is held to its slack on the placed design, not to a
        distance.
-     - The H3 slack in the first placement run record.
+     - The H3 slack in the placement runs records: -26.4 ps out of the rights
+       tables in "First placement" before any repair, and 1.7 ps in "Core
+       reset out of the departure select" after repair.
    * - DR-12
      - The reset synchronizers named a flop that the kit lacks, and the
        platform lists the scan flops and clock gates as don't-use cells.
