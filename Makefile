@@ -3,13 +3,14 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint bench cases model synth floorplan place signoff-early signoff-ci ci-flow signoff clean
+.PHONY: all test lint bench cases model synth floorplan place signoff-early signoff-ci ci-flow signoff signoff-run clean
 
 all: place
 
 -include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include tb/own.mk
 
 # CHECKS RUN BY CI
 lint:
@@ -31,8 +32,13 @@ ci-flow: place
 test: lint signoff-ci ci-flow
 
 # FULL SIGN-OFF
-signoff:
-	signoff run signoff/quad_agent.toml
+# The design rebuilt to GDS, the whole sign-off run and the project's own
+# scripts. Every one runs, and any failure fails the target.
+signoff: final
+	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan
+
+signoff-run:
+	signoff run signoff/quad_agent.toml --out build/signoff/quad_agent
 
 clean:
 	rm -rf build/*

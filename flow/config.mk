@@ -20,7 +20,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # LIBRARIES AND CORNERS
 # Flops and clock buffers come from the first Vt. SLVT is kept out of
-# synthesis by DONT_USE in flow.mk and left to the repair steps.
+# synthesis by flow/dont_use.mk and left to the repair steps.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
@@ -63,3 +63,28 @@ export TNS_END_PERCENT    = 100
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Timing is repaired by post_cts.tcl, once the port budgets have been set
+# against the built tree.
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Hold is first repaired here, and again after global routing. Scan shift
+# paths run from QN to SI with no logic between, so with 20 ps about 25,000
+# of them failed and the repair ran out of buffers. This value replaces the
+# one under REPAIR, which placement does not read.
+export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINAL
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

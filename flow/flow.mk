@@ -5,11 +5,7 @@ FLOW_RESULTS := $(FLOW_BUILD)/results
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/quad_agent/base
 OPENROAD     ?= openroad
 
-# The platform bars scan flops and clock gates, and maps flops to DFFHQx4,
-# which has no scan twin. DONT_USE_CELLS must be given on the command line
-# because the platform assigns it. SLVT stays out of synthesis.
-FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+include $(FLOW_PROJECT)/flow/dont_use.mk
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
@@ -17,36 +13,67 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_BUILD)/orfs \
   NUM_CORES=8
 
+# From the tree on, the stock metrics are skipped. They call OpenSTA's clock
+# skew report, which can crash after the hooks change exceptions, and the
+# hooks report each stage instead.
+ORFS_LATE = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1
+
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates.
-# Each stamp also holds the stamp of the stage before it.
-SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) \
-  $(FLOW_PROJECT)/flow/config.mk $(FLOW_PROJECT)/flow/flow.mk \
+# Each stamp also holds the stamp of the stage before it. A stage's settings
+# are its own sections of config.mk, so that a later stage's setting does not
+# rerun an earlier stage.
+SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_PROJECT)/flow/dont_use.mk \
   $(FLOW_PROJECT)/flow/constraints/func.sdc
+SYNTH_SECTIONS = TOP,SOURCES,MACROS,LIBRARIES AND CORNERS,SYNTHESIS
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash $(FLOW_PROJECT)/flow/bus_plan.csv \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,outline.tcl pins.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
+FLOORPLAN_SECTIONS = FLOORPLAN,ROUTING
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,post_global_place.tcl scan_stitch.tcl place_checks.tcl)
+PLACE_SECTIONS = PLACEMENT,REPAIR
+CTS_INPUTS = $(FLOW_BUILD)/place.hash \
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_cts.tcl post_cts.tcl stage_report.tcl)
+CTS_SECTIONS = CLOCK TREE
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl)
+ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
+FINAL_INPUTS = $(FLOW_BUILD)/route.hash $(FLOW_PROJECT)/flow/scripts/final_report.tcl
+FINAL_SECTIONS = FINAL
+
+# The lines of the named sections of config.mk; TOP is what stands above the
+# first section.
+config_sections = awk -v names='$(1)' 'BEGIN { on = names ~ /(^|,)TOP(,|$$)/ } \
+  /^\# [A-Z][A-Z ]*$$/ { on = index("," names ",", "," substr($$0, 3) ",") > 0 } on' $(FLOW_PROJECT)/flow/config.mk
 
 define content_hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) | sha256sum > $@.new
+	@(sha256sum $(1); $(call config_sections,$(2))) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 .PHONY: flow-stamp-force
 $(FLOW_BUILD)/synth.hash: flow-stamp-force
-	$(call content_hash,$(SYNTH_INPUTS))
+	$(call content_hash,$(SYNTH_INPUTS),$(SYNTH_SECTIONS))
 $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.hash flow-stamp-force
-	$(call content_hash,$(FLOORPLAN_INPUTS))
+	$(call content_hash,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SECTIONS))
 $(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/floorplan.hash flow-stamp-force
-	$(call content_hash,$(PLACE_INPUTS))
+	$(call content_hash,$(PLACE_INPUTS),$(PLACE_SECTIONS))
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/place.hash flow-stamp-force
+	$(call content_hash,$(CTS_INPUTS),$(CTS_SECTIONS))
+$(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/cts.hash flow-stamp-force
+	$(call content_hash,$(ROUTE_INPUTS),$(ROUTE_SECTIONS))
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/route.hash flow-stamp-force
+	$(call content_hash,$(FINAL_INPUTS),$(FINAL_SECTIONS))
 
 # STAGES
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.hash
 	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/clock_period.txt
@@ -70,6 +97,30 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(FLOW_RESULTS)/
 	cp $(ORFS_RESULTS)/3_place.odb $@
+
+# Timing is repaired by the POST_CTS hook, after the port budgets have been
+# set against the built tree.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/cts.hash
+	rm -f $(ORFS_RESULTS)/4_*
+	$(ORFS_LATE) do-cts
+	cp $(ORFS_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+# The routed database has no filler yet, so that a change after routing
+# needs no filler removal.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/route.hash
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
+	$(ORFS_LATE) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/
+	$(ORFS_LATE) do-5_2_route
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(ORFS_RESULTS)/5_2_route.odb $@
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/final.hash
+	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.*
+	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(addprefix $(ORFS_RESULTS)/,6_final.gds 6_final.v 6_final.sdc 6_final.spef) $(FLOW_RESULTS)/
+	cp $(ORFS_RESULTS)/6_final.odb $@
 
 # CHECKS
 PLATFORM_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
@@ -117,3 +168,21 @@ unit-count: $(FLOW_BUILD)/synth.hash
 	python3 $(FLOW_PROJECT)/flow/scripts/unit_count.py \
 	  $(FLOW_BUILD)/units/reports/asap7/quad_agent/base/synth_stat.txt > $(FLOW_BUILD)/units.csv
 	cat $(FLOW_BUILD)/units.csv
+
+# BUS PLAN
+# Held against the final database with its extracted parasitics. The -fail
+# target moves one station in a copy of the plan.
+BUS_PLAN_DB   ?= $(FLOW_RESULTS)/6_final.odb
+BUS_PLAN_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+BUS_PLAN_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  ROUTED_DB=$(BUS_PLAN_DB) SPEF=$(BUS_PLAN_SPEF) LIB_LIST="$(PLATFORM_LIBS)" \
+  $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/check_bus_plan.tcl
+
+.PHONY: bus-plan bus-plan-fail
+bus-plan:
+	BUS_PLAN=$(FLOW_PROJECT)/flow/bus_plan.csv $(BUS_PLAN_CHECK)
+
+bus-plan-fail:
+	sed '2s/,0\.020,0\.875,/,0.500,0.875,/' $(FLOW_PROJECT)/flow/bus_plan.csv > $(FLOW_BUILD)/moved_bus_plan.csv
+	! BUS_PLAN=$(FLOW_BUILD)/moved_bus_plan.csv $(BUS_PLAN_CHECK) > $(FLOW_BUILD)/bus_plan_fail.log 2>&1
+	grep -Eq "FAIL west_hdr0_h0: [1-9][0-9]* of [0-9]+ station registers outside the planned region" $(FLOW_BUILD)/bus_plan_fail.log

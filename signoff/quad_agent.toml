@@ -2,10 +2,15 @@ include = "signoff/quad_agent.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final stage by default; -D final=3_place judges the placed database
+# while the later stages are built.
+[vars]
+final = "6_final"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/1_2_yosys.v"
+odb = "build/flow/results/$final.odb"
+gds = "build/flow/results/$final.gds"
 
 [[mode]]
 name = "func"

@@ -138,7 +138,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain\_$lockups"]
       [$lockup findITerm D] connect $previous_net
       [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-      set previous_net [odb::dbNet_create $block "scan_lockup_$chain\_$lockups"]
+      set previous_net [odb::dbNet_create $block "scan_lockup_net_$chain\_$lockups"]
       [$lockup findITerm Q] connect $previous_net
       $lockup setLocation {*}[$previous_inst getLocation]
       $lockup setPlacementStatus PLACED
