@@ -43,6 +43,8 @@ Other targets:
 - `make place-report`: timing and the H3 path of the placed database.
 - `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers).
 - `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
+- `make xcheck`, `make scan-sim`, `make bus-plan`: the project's own checks (four-state simulation after reset in Icarus, scan shift through every chain of the placed or final netlist, the routed database against the bus plan). Each has a `-fail` target that runs it on a broken input and passes only when the check reports that input.
+- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command and the own checks. It takes hours and runs outside CI. It has not yet been run to the end.
 
 ## Tools
 
@@ -61,9 +63,9 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-- The clock tree, routing, GDS and the complete sign-off run (all checks, both modes, every corner) have not been run.
-- The project's own scripts for the scan shift simulation through every chain, the four-state Icarus check after reset, and the bus plan against the routed database are not written yet.
-- The tracker's generation bit has no reset, so in a four-state simulation it is unknown after power-on, and so is the match of the first completions that look up. The interface states that its value after power-on is arbitrary.
+- The clock tree and routing stages are written but have not yet produced a routed database of this design, so there is no GDS and no complete sign-off run. Setup and hold after the tree, IR drop and DRC are not measured.
+- `make xcheck` fails: the tracker's generation bit has no reset, so in a four-state simulation it is unknown after power-on, and so are the tag of redirected headers and the match of completions that look up (`signoff/pending`, `runs/own-checks-1.rst`).
+- The bus plan's repeater spacing of 50 um is not met on the east header, east completion and west completion segments (up to 213 um between a driver and a load), because the flow inserts no repeaters by distance.
 - The cell count is 72,055 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive (the bridge's write flag between accesses, and the inverted clock of one queue entry's gate). Neither is thought to change an output, but the sign-off command could not prove it.
 - The RTL is not frozen.
