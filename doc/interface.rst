@@ -335,7 +335,8 @@ and drives every valid and credit output low. After a core reset:
   DROPPED, port registers and decoder enables are cleared, and the tracker is
   disabled;
 - the tracker generation bit toggles, so a completion for a request sent before
-  the reset does not match. Its value after power-on is arbitrary;
+  the reset does not match. A reset of both domains together, as at power-on,
+  clears it to 0 instead;
 - table contents and decoder bases, sizes and codes are kept, and are valid
   only if software rewrites them.
 

@@ -254,7 +254,9 @@ The outcome of each reset at the pins and in the registers is given in
   the bit back to its old value, so the tracker comes out of reset disabled.
   Software sets CONTROL bit 0 only after the longest completion lifetime has
   passed. No entry exists before then, so no completion from before the resets
-  can match.
+  can match. For the same reason a reset of both domains together, as at
+  power-on, can clear the bit to 0, which gives it a known value in a
+  four-state simulation.
 - ``mgmt_rst_n`` resets the mgmt half of the bridge, and its copy in core
   resets the core half, so an access in flight is dropped on both sides
   together. An acknowledge from an old access cannot be taken for a new one.

@@ -6,6 +6,7 @@ module agent_port
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic generation_clear,
   input  logic scan_en,
 
   // WEST CHANNELS
@@ -144,6 +145,7 @@ module agent_port
   redirect_tracker u_tracker (
     .clk(clk),
     .rst(rst),
+    .generation_clear(generation_clear),
     .scan_en(scan_en),
     .tracker_enable(tracker_enable),
     .tracker_ready(tracker_ready),

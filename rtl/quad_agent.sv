@@ -114,6 +114,11 @@ module quad_agent #(
     .rst(mgmt_rst_in_core)
   );
 
+  // Both domains in reset, as at power-on, give the tracker generation a known value.
+  logic generation_clear;
+
+  assign generation_clear = core_rst & mgmt_rst_in_core;
+
   // REGISTER BRIDGE
   logic access_valid;
   logic access_write;
@@ -173,6 +178,7 @@ module quad_agent #(
   agent_port #(.DECODERS(DECODERS)) u_port0 (
     .clk(core_clk),
     .rst(core_rst),
+    .generation_clear(generation_clear),
     .scan_en(scan_en),
     .west_hdr_valid(west_hdr0_valid),
     .west_hdr_data(west_hdr0_data),
@@ -201,6 +207,7 @@ module quad_agent #(
   agent_port #(.DECODERS(DECODERS)) u_port1 (
     .clk(core_clk),
     .rst(core_rst),
+    .generation_clear(generation_clear),
     .scan_en(scan_en),
     .west_hdr_valid(west_hdr1_valid),
     .west_hdr_data(west_hdr1_data),
@@ -229,6 +236,7 @@ module quad_agent #(
   agent_port #(.DECODERS(DECODERS)) u_port2 (
     .clk(core_clk),
     .rst(core_rst),
+    .generation_clear(generation_clear),
     .scan_en(scan_en),
     .west_hdr_valid(west_hdr2_valid),
     .west_hdr_data(west_hdr2_data),
@@ -257,6 +265,7 @@ module quad_agent #(
   agent_port #(.DECODERS(DECODERS)) u_port3 (
     .clk(core_clk),
     .rst(core_rst),
+    .generation_clear(generation_clear),
     .scan_en(scan_en),
     .west_hdr_valid(west_hdr3_valid),
     .west_hdr_data(west_hdr3_data),

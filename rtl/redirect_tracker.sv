@@ -4,6 +4,7 @@ module redirect_tracker
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        generation_clear,  // both domains in reset
   input  logic                        scan_en,
   input  logic                        tracker_enable,
 
@@ -26,8 +27,9 @@ module redirect_tracker
   localparam int GROUP_W = TRACKER_ENTRIES / GROUPS;
 
   // GENERATION
-  // Neither flop has a reset, so that the generation survives the reset that
-  // toggles it. It changes in the first cycle of every core reset.
+  // The generation survives a core reset alone, which toggles it in its first
+  // cycle. A reset of both domains, as at power-on, clears it, which is safe
+  // because the tracker then stays disabled until stale completions are gone.
   logic rst_q;
 
   always_ff @(posedge clk) begin
@@ -35,7 +37,9 @@ module redirect_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (rst & ~rst_q) begin
+    if (generation_clear) begin
+      generation <= 1'b0;
+    end else if (rst & ~rst_q) begin
       generation <= ~generation;
     end
   end

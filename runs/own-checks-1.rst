@@ -65,3 +65,18 @@ against 50 um in the plan. The flow inserts no repeaters by distance. A
 ``repair_design -max_wire_length`` step after placement is the next change.
 The H3 rows name no station registers of their own, so nothing is held to
 them.
+
+Follow-up
+---------
+
+The next commit clears the generation bit when both domains are in reset
+together, as at power-on, and keeps the toggle for a core reset alone. This is
+safe because the tracker stays disabled after a reset until stale completions
+are gone ("Plan of quad_agent", section on resets). On that RTL
+``make xcheck`` passed::
+
+  XCHECK PASS: 2272 cycles from cycle 3, 40 headers and 28 completions, no unknown output
+
+The bench now also checks that GENERATION reads 0 after the reset of both
+domains that starts every run, and the bench, mutants (28 of 30, 20 of 20)
+and coverage groups passed on it.

@@ -1025,6 +1025,8 @@ module quad_agent_tb;
       reg_rd(reg_address(p, SPACE_PORT, REG_GENERATION), data);
       if ($isunknown(data[0]))
         fail($sformatf("port %0d: generation unknown", p));
+      if (data[0] !== 1'b0)
+        fail($sformatf("port %0d: generation %b after a reset of both domains, expected 0", p, data[0]));
       generation[p] = data[0];
     end
   endtask

@@ -64,7 +64,6 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 ## Open
 
 - The clock tree and routing stages are written but have not yet produced a routed database of this design, so there is no GDS and no complete sign-off run. Setup and hold after the tree, IR drop and DRC are not measured.
-- `make xcheck` fails: the tracker's generation bit has no reset, so in a four-state simulation it is unknown after power-on, and so are the tag of redirected headers and the match of completions that look up (`signoff/pending`, `runs/own-checks-1.rst`).
 - The bus plan's repeater spacing of 50 um is not met on the east header, east completion and west completion segments (up to 213 um between a driver and a load), because the flow inserts no repeaters by distance.
 - The cell count is 72,055 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive (the bridge's write flag between accesses, and the inverted clock of one queue entry's gate). Neither is thought to change an output, but the sign-off command could not prove it.
