@@ -18,11 +18,11 @@ The placed block of run `place-3` (commit `d447fa6`): the macro array in the mid
 | Completion latency, east to west pins | at most 5 cycles | 5 | bench `test=latency` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `make signoff-ci` |
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
-| Cells | about 50,000 planned, 100,000 limit | 72,055 at `DECODERS` = 4 | `place-3`, see `runs/synth-1.rst` |
-| Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -47.4 ps) | `place-3` |
+| Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 | `place-4`, see `runs/synth-1.rst` |
+| Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
 | Setup and hold at 943 ps, SS and FF, routed | met | not measured | no routed database yet |
-| Starting utilization | 56% | 56.0% (58.1% after repair) | `place-3` |
-| SLVT share | at most 25% | 0.5% after placement | `place-3` |
+| Starting utilization | 56% | 56.0% (58.2% after repair) | `place-4` |
+| SLVT share | at most 25% | 0.5% after placement | `place-4` |
 | Static IR drop | 2% per rail | not measured | no routed database yet |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates.
