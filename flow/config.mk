@@ -81,6 +81,10 @@ export HOLD_SLACK_MARGIN = 5
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# A few overflowing gcells are left to the detailed router rather than
+# spending half an hour of rounds on them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE

@@ -19,7 +19,11 @@ foreach clock [all_clocks] {
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
         if {[string match BUF* $master_name]} {
-          lappend nets [[$inst findITerm Y] getNet]
+          # Dummy loads that the tree builder adds drive nothing.
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
         } elseif {[regexp {^(SDF|DFF)} $master_name]} {
           incr registers
         }
@@ -100,8 +104,8 @@ stage_report "CTS before repair" 0
 # cut for the repair and restored after it.
 set_false_path -setup -from [get_ports scan_en]
 
-# Setup repair reached its best slack in about 650 moves and then cycled
-# through the same endpoints without gain, so its moves are capped.
+# Uncapped, setup repair cycled through the same endpoints for over 15
+# minutes without gain. With this cap it ends in about 9.
 repair_timing_helper -setup -max_iterations 1000
 
 # Hold repair takes a buffer or more on about half of the scan paths, which
