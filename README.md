@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the flow runs through placement with timing repair. The clock tree, routing, GDS and a complete sign-off run have not been done yet.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the flow runs through placement with timing repair. The clock tree has run once and failed timing; routing, GDS and a complete sign-off run have not been done yet.
 
 ![Placed quad_agent, run place-3](doc/figures/placement.png)
 
@@ -20,7 +20,7 @@ The placed block of run `place-3` (commit `d447fa6`): the macro array in the mid
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
 | Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not measured | no routed database yet |
+| Setup and hold at 943 ps, SS and FF, routed | met | not measured; after the clock tree -338.7 ps setup and -68.0 ps hold at SS | `cts-1`, no routed database yet |
 | Starting utilization | 56% | 56.0% (58.2% after repair) | `place-4` |
 | SLVT share | at most 25% | 0.5% after placement | `place-4` |
 | Static IR drop | 2% per rail | not measured | no routed database yet |
@@ -63,7 +63,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-- The clock tree and routing stages are written but have not yet produced a routed database of this design, so there is no GDS and no complete sign-off run. Setup and hold after the tree, IR drop and DRC are not measured.
+- The clock tree ran once (`runs/cts-1.rst`) and failed by 339 ps of setup and 68 ps of hold, because the registers behind clock gates were clocked about 260 ps before the others. Routing has not been run on this design, so there is no GDS and no complete sign-off run, and IR drop and DRC are not measured.
 - The bus plan's repeater spacing of 50 um is not met on the east header, east completion and west completion segments (up to 213 um between a driver and a load), because the flow inserts no repeaters by distance.
 - The cell count is 72,055 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive (the bridge's write flag between accesses, and the inverted clock of one queue entry's gate). Neither is thought to change an output, but the sign-off command could not prove it.
