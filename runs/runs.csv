@@ -5,3 +5,4 @@ place-2,d447fa6 without the reset change,placement repair,-12.2,-240.0,11.1,not 
 place-3,d447fa6,placement repair,-5.1,-47.4,8.5,not run,not run,14033,58.1,place-3.rst
 place-4,9873e75,placement repair,-5.1,-34.6,13.9,not run,not run,14150,58.2,place-4.rst
 cts-1,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-338.7,-30774.9,-68.0,not run,not run,,,cts-1.rst
+route-trial,d447fa6 without the reset change,global route,-65.6,,,0,not run,,,route-trial.rst
