@@ -33,7 +33,7 @@ PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,post_global_place.tcl scan_stitch.tcl place_checks.tcl)
 PLACE_SECTIONS = PLACEMENT,REPAIR
 CTS_INPUTS = $(FLOW_BUILD)/place.hash \
-  $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_cts.tcl post_cts.tcl stage_report.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_cts.tcl post_cts.tcl net_walk.tcl scan_reorder.tcl stage_report.tcl)
 CTS_SECTIONS = CLOCK TREE
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl)
@@ -186,3 +186,12 @@ bus-plan-fail:
 	sed '2s/,0\.020,0\.875,/,0.500,0.875,/' $(FLOW_PROJECT)/flow/bus_plan.csv > $(FLOW_BUILD)/moved_bus_plan.csv
 	! BUS_PLAN=$(FLOW_BUILD)/moved_bus_plan.csv $(BUS_PLAN_CHECK) > $(FLOW_BUILD)/bus_plan_fail.log 2>&1
 	grep -Eq "FAIL west_hdr0_h0: [1-9][0-9]* of [0-9]+ station registers outside the planned region" $(FLOW_BUILD)/bus_plan_fail.log
+
+# LAYOUT PICTURE
+# The picture in doc/figures of the final database, drawn off screen.
+PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE    ?= $(FLOW_PROJECT)/doc/figures/layout.png
+.PHONY: layout-picture
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE) \
+	  $(OPENROAD) -gui -no_init -exit $(FLOW_PROJECT)/flow/scripts/layout_picture.tcl

@@ -6,3 +6,5 @@ place-3,d447fa6,placement repair,-5.1,-47.4,8.5,not run,not run,14033,58.1,place
 place-4,9873e75,placement repair,-5.1,-34.6,13.9,not run,not run,14150,58.2,place-4.rst
 cts-1,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-338.7,-30774.9,-68.0,not run,not run,,,cts-1.rst
 route-trial,d447fa6 without the reset change,global route,-65.6,,,0,not run,,,route-trial.rst
+cts-2,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-37.9,-1736.8,-50.4,not run,not run,,65,cts-2.rst
+cts-3,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-31.6,-186.8,-2.0,not run,not run,25984,64,cts-3.rst

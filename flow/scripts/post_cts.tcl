@@ -3,37 +3,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # REGISTER TREE LEAVES
-# Buffers reached from a clock port through buffers only, so gated branches
-# are left out. A leaf drives register clock pins.
+# The leaves of the tree from each clock port, without the gated branches.
+source $::env(FLOW_SCRIPTS)/net_walk.tcl
 set leaves {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set root [[$block findBTerm [get_full_name $source]] getNet]
-    set nets [list $root]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      set registers 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[string match BUF* $master_name]} {
-          # Dummy loads that the tree builder adds drive nothing.
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend nets $output
-          }
-        } elseif {[regexp {^(SDF|DFF)} $master_name]} {
-          incr registers
-        }
-      }
-      set driver [$net getFirstOutput]
-      if {$registers && $driver ne "NULL"} {
-        dict lappend leaves [$root getName] [$driver getInst]
-      }
-    }
-  }
+foreach root [clock_root_nets] {
+  dict set leaves [$root getName] [dict get [clock_tree $root] leaves]
 }
 
 # MACRO CLOCK PINS
@@ -88,6 +62,110 @@ dict for {key pin_names} $pins_by_macro {
 }
 detailed_placement
 
+# GATED BRANCHES
+# The tree builder puts the clock gates on a tree of their own and builds a
+# tree under each gate, and it balances the two against the ungated registers
+# only coarsely: in cts-1 the gated registers were clocked from 352 to 464 ps
+# against 412 to 459 ps for the ungated ones. Each gate whose registers are
+# early on average gets a chain of buffers in front of its clock pin, so its
+# registers and its own enable check move together towards the median of the
+# ungated registers. Arrivals are the slow corner's, with placement parasitics.
+set ::balance_buffer BUFx4_ASAP7_75t_L
+set ::balance_index 0
+
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc mean_arrival {pin_names} {
+  set sum 0.0
+  foreach pin_name $pin_names {
+    set sum [expr {$sum + [clock_arrival $pin_name]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+proc buffer_clock_pin {block inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] \
+    "clkbal_$::balance_index"]
+  set new_net [odb::dbNet_create $block "clknet_bal_$::balance_index"]
+  incr ::balance_index
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $iterm disconnect
+  $iterm connect $new_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set tree [clock_tree [[$block findBTerm [get_full_name $source]] getNet]]
+    set registers [dict get $tree registers]
+    set gates [dict get $tree gates]
+    if {![llength $gates] || ![llength $registers]} continue
+    set arrivals [lsort -real [lmap pin_name $registers {clock_arrival $pin_name}]]
+    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set gate_registers {}
+    foreach gate $gates {
+      set below [dict get [clock_tree [[$gate findITerm GCLK] getNet]] registers]
+      if {[llength $below]} {
+        dict set gate_registers $gate $below
+      }
+    }
+    # Each round adds at most one buffer a gate, so that a gate stops as
+    # soon as it reaches the target, whatever a buffer's delay comes to.
+    set added 0
+    for {set round 1} {$round <= 12} {incr round} {
+      set inserted 0
+      dict for {gate below} $gate_registers {
+        set early [expr {$target - [mean_arrival $below]}]
+        if {$early > 12.0} {
+          buffer_clock_pin $block $gate CLK
+          incr inserted
+        }
+      }
+      incr added $inserted
+      estimate_parasitics -placement
+      if {!$inserted} break
+    }
+    set means [lmap {gate below} $gate_registers {mean_arrival $below}]
+    utl::report [format "Clock %s: median of ungated registers %.1f ps; %d buffers in front of %d gates; gated means now %.1f to %.1f ps" \
+      [get_name $clock] $target $added [dict size $gate_registers] \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+}
+detailed_placement
+
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+scan_reorder $::env(SCAN_CHAINS)
+
+# CLOCK TREE KEPT
+# In cts-2, setup repair swapped the tree's upper buffers to SLVT, which
+# moved the gated branches up to 40 ps earlier than the balance above had
+# left them. The tree's buffers are kept as built. The clock gates are not
+# marked, since the repairs could then not buffer their enables (RSZ-3006).
+set kept 0
+foreach root [clock_root_nets] {
+  set tree [clock_tree $root]
+  set buffers [dict get $tree buffers]
+  foreach gate [dict get $tree gates] {
+    lappend buffers {*}[dict get [clock_tree [[$gate findITerm GCLK] getNet]] buffers]
+  }
+  foreach inst $buffers {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::report "Clock tree cells kept from repair: $kept"
+
 # PORT BUDGETS
 # The SDC counts port delays from the registers' mean clock arrival once the
 # tree is built. SDC_FILE is unset in this stage, so the path comes as FLOW_SDC.
@@ -98,11 +176,19 @@ estimate_parasitics -placement
 stage_report "CTS before repair" 0
 
 # REPAIR
-# scan_en only switches in shift mode, at the tester's period. The flow
-# leaves it free so that shift paths get hold repair, but its setup paths at
-# the functional period can't be met and would hold up the repair. They are
-# cut for the repair and restored after it.
+# scan_en only switches in shift mode, at the tester's period, and is held at
+# 0 in functional mode: sign-off's modes time it so, by case analysis. The
+# flow leaves it free so that shift paths get hold repair, but its setup
+# paths at the functional period can never switch and would hold up the
+# repair and hide the functional paths in every later report. From here on,
+# and in the SDC that this stage writes, their setup is cut.
 set_false_path -setup -from [get_ports scan_en]
+
+# REPEATERS BY DISTANCE
+# The bus plan puts a repeater at least every 50 um on the long header and
+# completion buses, and placement alone left hops of up to 213 um. Every
+# signal net longer than that is buffered here, ahead of timing repair.
+repair_design -max_wire_length 50
 
 # Uncapped, setup repair cycled through the same endpoints for over 15
 # minutes without gain. With this cap it ends in about 9.
@@ -114,7 +200,6 @@ repair_timing_helper -setup -max_iterations 1000
 if {[catch {repair_timing_helper -hold -max_buffer_percent 40} message]} {
   utl::warn FLW 51 "Hold repair stopped: $message"
 }
-unset_path_exceptions -setup -from [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

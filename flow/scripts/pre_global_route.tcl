@@ -1,6 +1,5 @@
-# scan_en setup at the functional period is cut for the repair that follows
-# global routing, as after the tree, and restored by post_global_route.tcl.
-set_false_path -setup -from [get_ports scan_en]
+# scan_en's setup at the functional period stays cut, by the SDC that the
+# clock-tree stage wrote (see post_cts.tcl).
 
 # The stock repair here takes no limits from the environment, so it gets
 # those of the repair after the tree.
