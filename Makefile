@@ -33,9 +33,10 @@ test: lint signoff-ci ci-flow
 
 # FULL SIGN-OFF
 # The design rebuilt to GDS, the whole sign-off run and the project's own
-# scripts. Every one runs, and any failure fails the target.
+# scripts, the floorplan check on the final database. Every one runs, and
+# any failure fails the target.
 signoff: final
-	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan
+	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan CHECK_DB=$(FLOW_RESULTS)/6_final.odb
 
 signoff-run:
 	signoff run signoff/quad_agent.toml --out build/signoff/quad_agent

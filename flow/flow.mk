@@ -36,7 +36,7 @@ CTS_INPUTS = $(FLOW_BUILD)/place.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_cts.tcl post_cts.tcl net_walk.tcl scan_reorder.tcl stage_report.tcl)
 CTS_SECTIONS = CLOCK TREE
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
-  $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl net_walk.tcl)
 ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
 FINAL_INPUTS = $(FLOW_BUILD)/route.hash $(FLOW_PROJECT)/flow/scripts/final_report.tcl
 FINAL_SECTIONS = FINAL
@@ -127,7 +127,8 @@ PLATFORM_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p
 
 # These read whatever was placed last and rebuild nothing. The -fail targets run the same checks with a wrong setting or a
 # constraint that names nothing, and pass only when the checks fail.
-FLOORPLAN_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLACED_DB=$(CHECK_DB) \
   FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb \
   $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/check_floorplan.tcl
 PLACE_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLACED_DB=$(FLOW_RESULTS)/3_place.odb \

@@ -56,8 +56,13 @@ read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+# Filler cells, which the final database holds, count nowhere below.
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
 set placed_area 0.0
 foreach inst [$block getInsts] {
+  if {[is_filler $inst]} continue
   set placed_area [expr {$placed_area + [area_um2 [$inst getBBox]]}]
 }
 utl::report [format "INFO placed utilization %.1f%% with taps and repair buffers" [expr {100.0 * $placed_area / $core_area}]]
@@ -86,6 +91,7 @@ set total_cells 0.0
 set slvt 0
 set count 0
 foreach inst [$block getInsts] {
+  if {[is_filler $inst]} continue
   set master [$inst getMaster]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -12,3 +12,30 @@ proc repair_timing_helper {args} {
 # With the platform's 25% on every layer, two gcells still overflowed on M6
 # and M7 after 30 rounds, and the router proposed 12%.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+
+# CLOCK WIRE RULES
+# The tree builder gives the top nets of every tree, the gated ones too, a
+# rule of double spacing: 435 nets. In route-1 the global router, left with
+# 15 overflowing gcells, then dropped that rule one net at a time, ten
+# rounds for each, and had not ended after 40 minutes. The rule stays on the
+# trees from the clock ports and is taken off the short nets below the clock
+# gates.
+source $::env(FLOW_SCRIPTS)/net_walk.tcl
+set block [ord::get_db_block]
+set kept {}
+foreach root [clock_root_nets] {
+  dict set kept [$root getName] 1
+  foreach buffer [dict get [clock_tree $root] buffers] {
+    foreach net [buffer_output $buffer] {
+      dict set kept [$net getName] 1
+    }
+  }
+}
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $kept [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr dropped
+  }
+}
+utl::report "Clock wire rule taken off $dropped nets below the clock gates"
