@@ -10,8 +10,22 @@ proc repair_timing_helper {args} {
 
 # LAYER ADJUSTMENT
 # With the platform's 25% on every layer, two gcells still overflowed on M6
-# and M7 after 30 rounds, and the router proposed 12%.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# and M7 after 30 rounds in route-trial, and the router proposed 12%. With
+# 15%, route-1 ended at an overflow of 169 (98 on M4, 54 on M6, no more than
+# 3 on any gcell), at the west edge of the macro array, and the router
+# proposed 0%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+
+# The stock stage routes again after its repairs, incrementally and without
+# GLOBAL_ROUTE_ARGS, so a few overflowing gcells stop it there (GRT-0232 in
+# route-1). That route, too, leaves them to the detailed router.
+rename global_route stock_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args} {
+    lappend args -allow_congestion
+  }
+  stock_global_route {*}$args
+}
 
 # CLOCK WIRE RULES
 # The tree builder gives the top nets of every tree, the gated ones too, a
