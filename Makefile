@@ -39,7 +39,7 @@ signoff: final
 	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan CHECK_DB=$(FLOW_RESULTS)/6_final.odb
 
 signoff-run:
-	signoff run signoff/quad_agent.toml --out build/signoff/quad_agent
+	signoff run signoff/quad_agent.toml -j 14 --out build/signoff/quad_agent
 
 clean:
 	rm -rf build/*

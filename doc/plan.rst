@@ -388,11 +388,18 @@ Clock tree, scan and clock gating
   clock pins are taken off the tree before CTS and hung on the register tree
   after it, so that macros and their registers are balanced. ``mgmt_clk``
   drives only the bridge front end near the north edge.
+- The tree builder balances the branches behind clock gates against the
+  ungated registers only coarsely, so each clock gate whose registers are
+  early on average gets a chain of buffers in front of its clock pin, towards
+  the median of the ungated registers. The tree's buffers are then kept out
+  of timing repair, so that no repair step changes their delay.
 - Every register group with an enable sits behind the clock gate wrapper, an
   ``ICGx1`` with ``scan_en`` on its test enable.
 - Scan has eight chains balanced to within one flop and stitched after
   placement. An odb script swaps flops to ``SDFH``, because ``scan_replace``
-  fails on ASAP7. ``SDFH`` has only QN, so the chains invert.
+  fails on ASAP7. ``SDFH`` has only QN, so the chains invert. Once the tree
+  is built, each chain keeps its flops and is put in order of the tree leaves
+  that clock them, so that most shift paths launch and capture on one leaf.
 - A lockup latch sits wherever a chain passes from the core tree to the mgmt
   tree or back.
 - The platform lists ``SDF*`` and ``ICG*`` as don't-use cells, so the flow

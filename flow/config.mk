@@ -85,7 +85,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 # A few overflowing gcells are left to the detailed router rather than
 # spending half an hour of rounds on them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# ASAP7 has no antenna diode (GRT-0246), and with the stock repair after
+# global routing skipped, its antenna step left the stage without routes
+# for the parasitics that follow (EST-0005, twice). It is left out here;
+# the stage's default is 5 rounds, and an empty value skips the step.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# In route-1 the repair after global routing ran for 71 minutes, inserted
+# 104 hold buffers, and the legalizer then failed on one flop (DPL-0036).
+# Global routing goes straight to the detailed router; timing is judged on
+# the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

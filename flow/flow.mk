@@ -13,6 +13,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_BUILD)/orfs \
   NUM_CORES=8
 
+# Detailed routing is most of the run and scales with threads, so it gets
+# 14 of the machine's 15 cores; every other stage runs on 8.
+ROUTE_THREADS = 14
+
 # From the tree on, the stock metrics are skipped. They call OpenSTA's clock
 # skew report, which can crash after the hooks change exceptions, and the
 # hooks report each stage instead.
@@ -112,7 +116,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/route.hash
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
 	$(ORFS_LATE) do-5_1_grt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/
-	$(ORFS_LATE) do-5_2_route
+	$(ORFS_LATE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	cp $(ORFS_RESULTS)/5_2_route.odb $@
 
