@@ -14,8 +14,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=8
 
 # Detailed routing is most of the run and scales with threads, so it gets
-# 14 of the machine's 15 cores; every other stage runs on 8.
-ROUTE_THREADS = 14
+# 10; every other stage runs on 8. On 14 threads it held 42 GB of the
+# machine's 47 on this design in route-1.
+ROUTE_THREADS = 10
 
 # From the tree on, the stock metrics are skipped. They call OpenSTA's clock
 # skew report, which can crash after the hooks change exceptions, and the

@@ -69,3 +69,12 @@ pin of the H3 clock gate at 204 ps. So the gated branches that the balance
 had set at 416 to 468 ps on placement parasitics (``cts-3``) spread much
 wider once their wires are routed: the clock nets below the gates carry no
 wire rule and no layer limit, and the tree was sized for M5's resistance.
+
+Detailed routing
+----------------
+
+Detailed routing of that global route ran on 14 threads. Its first round
+took 20 minutes and left 85,668 violations; it held 42 GB of the machine's
+47 in the second round, and was stopped there, 41 minutes in, at the end of
+the session. No routed database was written. The stage now gives the
+detailed router 10 threads.

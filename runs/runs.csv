@@ -8,3 +8,4 @@ cts-1,9873e75 with the clock-tree stage of the next commit,clock tree and repair
 route-trial,d447fa6 without the reset change,global route,-65.6,,,0,not run,,,route-trial.rst
 cts-2,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-37.9,-1736.8,-50.4,not run,not run,,65,cts-2.rst
 cts-3,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-31.6,-186.8,-2.0,not run,not run,25984,64,cts-3.rst
+route-1,3306ae1 to 8328a26,global route (detailed route stopped),-201.1,-98827.6,-109.8,77,85668 after the first round,,,route-1.rst

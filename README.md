@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the flow runs through placement with timing repair. The clock tree has run once and failed timing; routing, GDS and a complete sign-off run have not been done yet.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The flow runs from synthesis through the clock tree and routing to GDS on OpenROAD-flow-scripts. The clock tree now balances the gated branches and keeps the scan shift paths on one leaf (`runs/cts-3.rst`), and global routing of the full design ends with an overflow of 77 gcells (`runs/route-1.rst`). Detailed routing has been started but not finished, so there is no routed database, no GDS and no complete sign-off run yet.
 
 ![Placed quad_agent, run place-3](doc/figures/placement.png)
 
@@ -20,9 +20,9 @@ The placed block of run `place-3` (commit `d447fa6`): the macro array in the mid
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
 | Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not measured; after the clock tree -338.7 ps setup and -68.0 ps hold at SS | `cts-1`, no routed database yet |
-| Starting utilization | 56% | 56.0% (58.2% after repair) | `place-4` |
-| SLVT share | at most 25% | 0.5% after placement | `place-4` |
+| Setup and hold at 943 ps, SS and FF, routed | met | not measured; after the clock tree -31.6 ps setup at SS and -2.0 ps hold at FF on placement parasitics, -201.1 ps setup and -109.8 ps hold on global-route parasitics | `cts-3`, `route-1`; no routed database yet |
+| Starting utilization | 56% | 56.0% (58.2% after placement repair, 64.2% after the clock tree) | `place-4`, `cts-3`; outline in `runs/freeze.rst` |
+| SLVT share | at most 25% | 0.5% after placement, 5.6% after the clock tree | `place-4`, `cts-3` |
 | Static IR drop | 2% per rail | not measured | no routed database yet |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates.
@@ -39,12 +39,13 @@ Other targets:
 
 - `make model`: the Murphi models of the ordering queue and the pipeline (needs the Debian package rumur). It runs outside CI.
 - `make cases`: regenerates `tests/cases` from the Python reference model.
-- `make synth floorplan place`: the flow on OpenROAD-flow-scripts, results in `build/flow`. A stage reruns when the content of its inputs changes.
+- `make synth floorplan place cts route final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 14 threads, every other stage on 8.
+- `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
-- `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers).
+- `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers). `CHECK_DB=` names another database, such as the final one.
 - `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
 - `make xcheck`, `make scan-sim`, `make bus-plan`: the project's own checks (four-state simulation after reset in Icarus, scan shift through every chain of the placed or final netlist, the routed database against the bus plan). Each has a `-fail` target that runs it on a broken input and passes only when the check reports that input.
-- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command and the own checks. It takes hours and runs outside CI. It has not yet been run to the end.
+- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command and the own checks, the floorplan check on the final database. It takes hours and runs outside CI. It has not yet been run to the end from a clean checkout.
 
 ## Tools
 
@@ -63,8 +64,10 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-- The clock tree ran once (`runs/cts-1.rst`) and failed by 339 ps of setup and 68 ps of hold, because the registers behind clock gates were clocked about 260 ps before the others. Routing has not been run on this design, so there is no GDS and no complete sign-off run, and IR drop and DRC are not measured.
-- The bus plan's repeater spacing of 50 um is not met on the east header, east completion and west completion segments (up to 213 um between a driver and a load), because the flow inserts no repeaters by distance.
-- The cell count is 72,055 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
+- Detailed routing of the full design has not finished. Its first pass, on 14 threads, left 85,668 violations after the first of its rounds and was stopped in the second at the end of the session, with 42 GB in use; the route stage now gives it 10 threads. With no routed database there is no GDS, no extracted timing, IR drop or DRC, no complete `signoff run`, no `runs/signoff.csv`, and the bus plan, scan shift and final floorplan checks have not run on a final database.
+- Timing is not met after the clock tree. `cts-3` ended at -31.6 ps setup and -2.0 ps hold on placement parasitics; on global-route parasitics setup read -230.7 ps and the gated registers' clock arrivals spread to 607 ps against 499 ps for the ungated ones, so the routed clock and the long data wires need work (`runs/route-1.rst`). The repair after global routing ran 71 minutes without converging and is skipped; no repair or ECO has yet run on the routed database.
+- The west region's cell density is 61.1% after the clock tree and its repairs, against the 60% that the plan sets for placement (`make check-floorplan CHECK_DB=build/flow/results/4_cts.odb`).
+- The bus plan asks for 90% of each segment's wire on M4 and M6. The flow does not steer the segment nets to those layers.
+- `make signoff` has not been run to the end from a clean checkout. A run in a fresh clone rebuilt synthesis, floorplan, placement and the clock tree with the same placement, byte for byte, as the working tree; it was stopped during routing when the route stage changed.
+- The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive (the bridge's write flag between accesses, and the inverted clock of one queue entry's gate). Neither is thought to change an output, but the sign-off command could not prove it.
-- The RTL is not frozen.
