@@ -42,3 +42,15 @@ with 36 setup and 2 hold endpoints failing, a cell area of 25,984 um2 and 64%
 of the core. Setup lost 26 ps between the end of setup repair and the end of
 hold repair, to the hold buffers. The routing stage repairs again after global
 routing. This database went on to routing (``route-1``).
+
+Checks on this database
+-----------------------
+
+- ``make scan-sim SCAN_DB=build/flow/results/4_cts.odb`` shifted through the
+  restitched chains of this database, hold buffers included, and passed:
+  8 chains, 23,246 flops (2,906 in six chains, 2,905 in two), chains 6 and 7
+  inverted as traced, 3,098 shift cycles.
+- ``make check-floorplan CHECK_DB=build/flow/results/4_cts.odb`` failed one
+  item: the west region at 61.1% cell density against 60% (array 47.5%,
+  east 53.6%). The SLVT share was 5.6% of 99,453 cells, and every other item
+  passed.

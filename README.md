@@ -64,7 +64,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-- Detailed routing of the full design has not finished. Its first pass, on 14 threads, left 85,668 violations after the first of its rounds and was stopped in the second at the end of the session, with 42 GB in use; the route stage now gives it 10 threads. With no routed database there is no GDS, no extracted timing, IR drop or DRC, no complete `signoff run`, no `runs/signoff.csv`, and the bus plan, scan shift and final floorplan checks have not run on a final database.
+- Detailed routing of the full design has not finished. Its first pass, on 14 threads, left 85,668 violations after the first of its rounds and was stopped in the second at the end of the session, with 42 GB in use; the route stage now gives it 10 threads. With no routed database there is no GDS, no extracted timing, IR drop or DRC, no complete `signoff run`, no `runs/signoff.csv`, and the bus plan, scan shift and floorplan checks have not run on a final database. On the clock-tree database the scan shift passes through all eight restitched chains (`runs/cts-3.rst`).
 - Timing is not met after the clock tree. `cts-3` ended at -31.6 ps setup and -2.0 ps hold on placement parasitics; on global-route parasitics setup read -230.7 ps and the gated registers' clock arrivals spread to 607 ps against 499 ps for the ungated ones, so the routed clock and the long data wires need work (`runs/route-1.rst`). The repair after global routing ran 71 minutes without converging and is skipped; no repair or ECO has yet run on the routed database.
 - The west region's cell density is 61.1% after the clock tree and its repairs, against the 60% that the plan sets for placement (`make check-floorplan CHECK_DB=build/flow/results/4_cts.odb`).
 - The bus plan asks for 90% of each segment's wire on M4 and M6. The flow does not steer the segment nets to those layers.
