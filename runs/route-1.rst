@@ -26,17 +26,19 @@ before it ended, each found in this run:
    failed to place one flop (DPL-0036) and the stage stopped after 86
    minutes.
 
-The worst setup path on global-route parasitics read from an SRAM of the
-rights table into the H4 registers of port 2, at -230.7 ps before that
-repair. Its data path held two long wires: a BUFx12f with 216 ps of wire
+A separate OpenROAD session global-routed the ``cts-3`` database the same
+way (10%, rule off below the gates, without the pin-access step and without
+repair) and read its timing on global-route parasitics. Its worst setup path
+ran from an SRAM of the rights table into the H4 registers of port 2, at
+-230.7 ps. Its data path held two long wires: a BUFx12f with 216 ps of wire
 delay behind it and a BUFx3 whose net reached the flop with a 594 ps slew.
-On the same parasitics the gated registers' clock arrivals spread from 421
-to 607 ps, against 422 to 499 ps for the ungated ones (422 to 468 ps on
+In that session the gated registers' clock arrivals spread from 421 to
+607 ps, against 422 to 499 ps for the ungated ones (422 to 468 ps on
 placement parasitics after ``cts-3``). Both point at routes that are longer,
 and on more resistive layers, than the placement estimate assumed, the clock
-nets below the gates included. A trial that limited clock nets to M4 to M7 by
+nets below the gates included. The same session with clock nets limited to M4 to M7 by
 ``set_routing_layers -clock`` gave the same figures, so that setting did not
-take hold here.
+take hold there.
 
 The route stage therefore now skips the stock repair after global routing
 (``SKIP_INCREMENTAL_REPAIR``), and the routed database is judged as it is.

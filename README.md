@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The flow runs from synthesis through the clock tree and routing to GDS on OpenROAD-flow-scripts. The clock tree now balances the gated branches and keeps the scan shift paths on one leaf (`runs/cts-3.rst`), and global routing of the full design ends with an overflow of 77 gcells (`runs/route-1.rst`). Detailed routing has been started but not finished, so there is no routed database, no GDS and no complete sign-off run yet.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The flow is written from synthesis to GDS on OpenROAD-flow-scripts, and has run through the clock tree and global routing. The clock tree now balances the gated branches and keeps the scan shift paths on one leaf (`runs/cts-3.rst`), and global routing of the full design ends with an overflow of 77 gcells (`runs/route-1.rst`). Detailed routing has been started but not finished, so there is no routed database, no GDS and no complete sign-off run yet.
 
 ![Placed quad_agent, run place-3](doc/figures/placement.png)
 
@@ -65,7 +65,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 ## Open
 
 - Detailed routing of the full design has not finished. Its first pass, on 14 threads, left 85,668 violations after the first of its rounds and was stopped in the second at the end of the session, with 42 GB in use; the route stage now gives it 10 threads. With no routed database there is no GDS, no extracted timing, IR drop or DRC, no complete `signoff run`, no `runs/signoff.csv`, and the bus plan, scan shift and floorplan checks have not run on a final database. On the clock-tree database the scan shift passes through all eight restitched chains (`runs/cts-3.rst`).
-- Timing is not met after the clock tree. `cts-3` ended at -31.6 ps setup and -2.0 ps hold on placement parasitics; on global-route parasitics setup read -230.7 ps and the gated registers' clock arrivals spread to 607 ps against 499 ps for the ungated ones, so the routed clock and the long data wires need work (`runs/route-1.rst`). The repair after global routing ran 71 minutes without converging and is skipped; no repair or ECO has yet run on the routed database.
+- Timing is not met after the clock tree. `cts-3` ended at -31.6 ps setup and -2.0 ps hold on placement parasitics; on global-route parasitics the route stage read -201.1 ps setup and -109.8 ps hold, with the core clock's latency spread to 603 ps behind the clock gates, so the routed clock below the gates and the long data wires need work (`runs/route-1.rst`). The repair after global routing ran 71 minutes without converging and is skipped; no repair or ECO has yet run on the routed database.
 - The west region's cell density is 61.1% after the clock tree and its repairs, against the 60% that the plan sets for placement (`make check-floorplan CHECK_DB=build/flow/results/4_cts.odb`).
 - The bus plan asks for 90% of each segment's wire on M4 and M6. The flow does not steer the segment nets to those layers.
 - `make signoff` has not been run to the end from a clean checkout. A run in a fresh clone rebuilt synthesis, floorplan, placement and the clock tree with the same placement, byte for byte, as the working tree; it was stopped during routing when the route stage changed.
