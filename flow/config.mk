@@ -98,7 +98,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The antenna repair after detailed routing would insert diodes, which ASAP7
+# does not have (GRT-0246 at global route); an empty value skips it, and the
+# stage still writes its antenna report.
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
+# The router stops after 15 rounds, so that a run that does not converge
+# ends with its violations reported instead of running on for hours.
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # FINAL
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -39,7 +39,7 @@ Other targets:
 
 - `make model`: the Murphi models of the ordering queue and the pipeline (needs the Debian package rumur). It runs outside CI.
 - `make cases`: regenerates `tests/cases` from the Python reference model.
-- `make synth floorplan place cts route final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 14 threads, every other stage on 8.
+- `make synth floorplan place cts route final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
 - `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers). `CHECK_DB=` names another database, such as the final one.
