@@ -107,4 +107,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export DETAILED_ROUTE_END_ITERATION = 15
 
 # FINAL
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -43,7 +43,7 @@ CTS_SECTIONS = CLOCK TREE
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl net_walk.tcl)
 ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
-FINAL_INPUTS = $(FLOW_BUILD)/route.hash $(FLOW_PROJECT)/flow/scripts/final_report.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/route.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL
 
 # The lines of the named sections of config.mk; TOP is what stands above the
@@ -200,4 +200,4 @@ PICTURE    ?= $(FLOW_PROJECT)/doc/figures/layout.png
 .PHONY: layout-picture
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE) \
-	  $(OPENROAD) -gui -no_init -exit $(FLOW_PROJECT)/flow/scripts/layout_picture.tcl
+	  $(OPENROAD) -no_init -exit $(FLOW_PROJECT)/flow/scripts/layout_picture.tcl

@@ -53,3 +53,25 @@ scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released through its own synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other, placed by the scan stitch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_flag", "u_bridge.core_ack"]
+reason = "the register bridge's request level (mgmt to core) and acknowledge level (core to mgmt), each through a two-stage bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_address", "u_bridge.held_wdata"]
+to = ["u_bridge.access_write", "u_bridge.access_address", "u_bridge.access_wdata"]
+reason = "request fields, loaded in mgmt as the request flag rises and held until the acknowledge; core loads them on launch, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata"]
+to = ["u_bridge.reg_rdata"]
+reason = "read data, held in core from the acknowledge until the request drops; mgmt loads it once the synchronized acknowledge is seen"

@@ -80,7 +80,9 @@ proc layer_lengths {net} {
       set point [$decoder getPoint]
       if {$last ne ""} {
         set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-        dict incr lengths $layer 0
+        if {![dict exists $lengths $layer]} {
+          dict set lengths $layer 0.0
+        }
         dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
       }
       set last $point
