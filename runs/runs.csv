@@ -9,3 +9,4 @@ route-trial,d447fa6 without the reset change,global route,-65.6,,,0,not run,,,ro
 cts-2,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-37.9,-1736.8,-50.4,not run,not run,,65,cts-2.rst
 cts-3,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-31.6,-186.8,-2.0,not run,not run,25984,64,cts-3.rst
 route-1,3306ae1 to 8328a26,global route (detailed route stopped),-201.1,-98827.6,-109.8,77,85668 after the first round,,,route-1.rst
+route-2,586d9f8,detailed route and final (signoff-1),-266.8,-173531.8,-129.7,77,1793 after 16 rounds,25984,64,route-2.rst

@@ -2,11 +2,11 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The flow is written from synthesis to GDS on OpenROAD-flow-scripts, and has run through the clock tree and global routing. The clock tree now balances the gated branches and keeps the scan shift paths on one leaf (`runs/cts-3.rst`), and global routing of the full design ends with an overflow of 77 gcells (`runs/route-1.rst`). Detailed routing has been started but not finished, so there is no routed database, no GDS and no complete sign-off run yet.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The flow on OpenROAD-flow-scripts has run from synthesis to GDS, and the whole sign-off command has run once on the final database (`signoff-1`, `runs/route-2.rst`): SIGNOFF FAIL, with 18 checks passed and 10 failed. Three of the ten (structure, crossings, grid) came from the configuration and the final stage and are mended; with that, ir passes too, in a partial run on the rebuilt final database. Routing, DRC, LVS, slack, clocks and electrical fail and stand in `signoff/pending`, with the floorplan check and the bus plan.
 
-![Placed quad_agent, run place-3](doc/figures/placement.png)
+![Final quad_agent, run route-2](doc/figures/layout.png)
 
-The placed block of run `place-3` (commit `d447fa6`): the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the station registers of the bus plan along the west and east edges. The core is 283.88 x 142.02 um.
+The final database of run `route-2` (commit `586d9f8` with the final-stage fix of the next commit), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the station registers of the bus plan along the west and east edges. The core is 283.88 x 142.56 um. The router's 1,793 remaining violations lie almost all in two spots a few micrometres east of the west pins, by port 3 (south) and port 0 (north).
 
 ## Targets against results
 
@@ -18,14 +18,14 @@ The placed block of run `place-3` (commit `d447fa6`): the macro array in the mid
 | Completion latency, east to west pins | at most 5 cycles | 5 | bench `test=latency` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `make signoff-ci` |
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
-| Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 | `place-4`, see `runs/synth-1.rst` |
+| Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1`) | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not measured; after the clock tree -31.6 ps setup at SS and -2.0 ps hold at FF on placement parasitics, -201.1 ps setup and -109.8 ps hold on global-route parasitics | `cts-3`, `route-1`; no routed database yet |
-| Starting utilization | 56% | 56.0% (58.2% after placement repair, 64.2% after the clock tree) | `place-4`, `cts-3`; outline in `runs/freeze.rst` |
-| SLVT share | at most 25% | 0.5% after placement, 5.6% after the clock tree | `place-4`, `cts-3` |
-| Static IR drop | 2% per rail | not measured | no routed database yet |
+| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -266.8 ps at SS (1,872 endpoints), hold -129.7 ps at SS and -106.6 ps at FF in func, -267.2 ps in shift | `signoff-1` (`route-2`) |
+| Starting utilization | 56% | 56.0% (64.2% after the clock tree and at the final stage) | `place-4`, `cts-3`, `route-2`; outline in `runs/freeze.rst` |
+| SLVT share | at most 25% | 5.6% of 99,453 cells on the final database | `route-2` (`make check-floorplan`) |
+| Static IR drop | 2% per rail | 1.42% VDD, 1.48% VSS | `signoff run --only grid,ir,structure,crossings` on the final database of `route-2` after the supply fix |
 
-The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates.
+The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
 
 ## Use
 
@@ -64,10 +64,14 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-- Detailed routing of the full design has not finished. Its first pass, on 14 threads, left 85,668 violations after the first of its rounds and was stopped in the second at the end of the session, with 42 GB in use; the route stage now gives it 10 threads. With no routed database there is no GDS, no extracted timing, IR drop or DRC, no complete `signoff run`, no `runs/signoff.csv`, and the bus plan, scan shift and floorplan checks have not run on a final database. On the clock-tree database the scan shift passes through all eight restitched chains (`runs/cts-3.rst`).
-- Timing is not met after the clock tree. `cts-3` ended at -31.6 ps setup and -2.0 ps hold on placement parasitics; on global-route parasitics the route stage read -201.1 ps setup and -109.8 ps hold, with the core clock's latency spread to 603 ps behind the clock gates, so the routed clock below the gates and the long data wires need work (`runs/route-1.rst`). The repair after global routing ran 71 minutes without converging and is skipped; no repair or ECO has yet run on the routed database.
-- The west region's cell density is 61.1% after the clock tree and its repairs, against the 60% that the plan sets for placement (`make check-floorplan CHECK_DB=build/flow/results/4_cts.odb`).
-- The bus plan asks for 90% of each segment's wire on M4 and M6. The flow does not steer the segment nets to those layers.
-- `make signoff` has not been run to the end from a clean checkout. A run in a fresh clone rebuilt synthesis, floorplan, placement and the clock tree with the same placement, byte for byte, as the working tree; it was stopped during routing when the route stage changed.
+Every failing sign-off item of `signoff-1`, and each own check that fails, has a row in `signoff/pending`.
+
+- Routing: detailed routing of `route-2` stopped after its 16th round with 1,793 violations, so routing, DRC and LVS fail (415 shorts in the routing check, 153 DRC markers, 122 LVS shorts). Almost all lie where timing and hold buffers pack the cells to about 94% next to the west pins of port 3 and port 0; the region average that the floorplan check reads (61.1% in the west) does not show it. Detailed routing took 4 h 35 min on 10 threads.
+- Timing is not met: setup -266.8 ps and hold -129.7 ps in func, hold -267.2 ps in shift, removal -8 to -10 ps at the core reset synchronizer in shift. The clock nets below the gates carry no wire rule or layer limit since `route-1`, their registers are clocked up to 185 ps after the ungated ones, and their clock pins see up to 227 ps of slew against 60. No repair or ECO has yet run on the routed database.
+- Electrical: the scan enables of the HDM decoders' shadow registers see up to 0.78 ns of slew against 0.32.
+- The west region's cell density is 61.1% against the 60% that the plan sets (`make check-floorplan` on the final database).
+- The bus plan: 30 of its 100 items fail on the final database. The flow does not steer the segment nets to M4 and M6, the east header segments have hops of up to 171 um against 50, and their stations miss setup by up to 168 ps.
+- `signoff-1` ran on the final database before the supply fix. The final stage was rerun with the fix and grid, ir, structure and crossings pass on it in a partial run; no complete run has been made on it.
+- `make signoff` has not been run to the end from a clean checkout. A run in a fresh clone rebuilt synthesis, floorplan, placement and the clock tree with the same placement, byte for byte, as the working tree; routing takes about 5 hours.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive (the bridge's write flag between accesses, and the inverted clock of one queue entry's gate). Neither is thought to change an output, but the sign-off command could not prove it.
