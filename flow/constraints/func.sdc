@@ -84,14 +84,19 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers.
-# The bound keeps the pin-to-synchronizer wire short, and the early check has
-# no meaning for an asynchronous level. mgmt_rst_n also feeds a core
-# synchronizer, so both take the core period.
+# The bound keeps the pin-to-synchronizer wire short, and in functional mode
+# the early check has no meaning for an asynchronous level. mgmt_rst_n also
+# feeds a core synchronizer, so both take the core period. Shift mode times
+# the release against the tester's clock at the synchronizers' reset pins
+# (removal 8 to 10 ps short in signoff-1), so the flow keeps the early check
+# for its hold repair.
 set reset_inputs [get_ports {core_rst_n mgmt_rst_n}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$mgmt_outside 0 [get_ports mgmt_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+if {$mode eq "func"} {
+  set_false_path -hold -from $reset_inputs
+}
 
 # CLOCK CROSSINGS
 # core and mgmt are asynchronous. The register bridge crosses with a

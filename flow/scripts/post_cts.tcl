@@ -142,6 +142,52 @@ foreach clock [all_clocks] {
       [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
   }
 }
+
+# REGISTER CLOCK DELAY
+# In shift mode the tester drives core_clk and mgmt_clk from one source, and
+# the register bridge's crossings are timed as synchronous paths. The mgmt
+# tree is a few buffers deep against the core tree's dozen, so in signoff-1
+# the bridge's held write data reached the core registers 267 ps before their
+# clock at SS (hold, shift mode), and the flow, which times the two clocks as
+# asynchronous, never saw it. A chain of the tree's buffer at the mgmt root
+# brings the median of the mgmt registers to 10 ps before the median of the
+# ungated core registers; the crossings into mgmt keep the core clock's
+# clock-to-output and logic as their hold margin. In functional mode the
+# clocks stay asynchronous and the register port's budgets follow the mgmt
+# tree's mean arrival, so the delay costs no functional path.
+proc median_arrival {pin_names} {
+  set arrivals [lsort -real [lmap pin_name $pin_names {clock_arrival $pin_name}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+set core_registers [dict get [clock_tree [[$block findBTerm core_clk] getNet]] registers]
+set mgmt_root [[$block findBTerm mgmt_clk] getNet]
+set mgmt_registers [dict get [clock_tree $mgmt_root] registers]
+set delay_target [expr {[median_arrival $core_registers] - 10.0}]
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_count 0
+while {[median_arrival $mgmt_registers] < $delay_target} {
+  if {$delay_count >= 40} {
+    utl::error FLW 52 "The mgmt tree is still [format %.1f [expr {$delay_target - [median_arrival $mgmt_registers]}]] ps early after 40 delay buffers"
+  }
+  # The new buffer takes every load of the root net and is placed at the
+  # first of them, the top of the built tree.
+  set loads [lmap iterm [$mgmt_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set delay_buffer [odb::dbInst_create $block $delay_master "clkdelay_mgmt_$delay_count"]
+  set delay_net [odb::dbNet_create $block "clknet_delay_mgmt_$delay_count"]
+  $delay_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  [$delay_buffer findITerm A] connect $mgmt_root
+  [$delay_buffer findITerm Y] connect $delay_net
+  $delay_buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $delay_buffer setPlacementStatus PLACED
+  incr delay_count
+  estimate_parasitics -placement
+}
+utl::report [format "Clock mgmt: %d delay buffers at the root; median of its registers %.1f ps against %.1f ps for the ungated core registers" \
+  $delay_count [median_arrival $mgmt_registers] [expr {$delay_target + 10.0}]]
 detailed_placement
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
@@ -194,12 +240,23 @@ repair_design -max_wire_length 50
 # minutes without gain. With this cap it ends in about 9.
 repair_timing_helper -setup -max_iterations 1000
 
+# The platform bars every *xp* cell, its hold buffers HB1xp67 to HB4xp67
+# among them, so hold repair strung BUFx2 cells of about 11 ps each: five in
+# front of each west header input register, packed next to the pins, where
+# detailed routing could not finish in route-2. The hold buffers are freed
+# for this repair only. On the cts-3 database, with its hold buffers taken
+# out, the same repair took 5,729 HB4xp67 (585 um2) in place of 11,044 BUFx2
+# (805 um2) to the same 5 ps margin.
+set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_buffers
+
 # Hold repair takes a buffer or more on about half of the scan paths, which
 # is more than the default limit of a fifth of the instances. If it still
 # runs out, the database is kept and the misses show in the report.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 40} message]} {
   utl::warn FLW 51 "Hold repair stopped: $message"
 }
+set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
