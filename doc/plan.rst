@@ -437,10 +437,12 @@ Test             Covers
 ``tracker``      split completions, CXL.io and CXL.mem releases, drops,
                  colliding tags and tracker exhaustion
 ``ordering``     the redirect barrier, NP behind P, credit pools and
-                 backpressure
-``registers``    every register and table, and table accesses under full
-                 traffic against the 60-cycle bound
-``swap``         a decoder swap under traffic without a misrouted header
+                 backpressure, and a full queue that drains in age order
+``registers``    every register and table, table accesses under full
+                 traffic against the 60-cycle bound, and reads that leave
+                 every configured register and row unchanged
+``swap``         a decoder swap under traffic without a misrouted header,
+                 and reads of the new settings before the commit
 ``core_reset``   core reset alone in mid-traffic, two resets in a row, and a
                  header and a completion in the first cycle after release
 ``mgmt_reset``   mgmt reset alone during a table write, and an access in the

@@ -10,6 +10,7 @@ module quad_agent_tb;
   localparam int  HEADER_LATENCY = 7;
   localparam int  COMPLETION_LATENCY = 5;
   localparam int  DROP_BURST = 16500;  // carries DROPPED past bit 14
+  localparam int  QUEUE_ENTRIES = 16;
 
   // CLOCKS AND RESETS
   real  period_ns;
@@ -1426,6 +1427,71 @@ module quad_agent_tb;
       fail($sformatf("port %0d: %s %s", p, what, expected ? "did not leave" : "left"));
   endtask
 
+  // The crossbar withholds every class until the sender has spent all 16 west
+  // credits, so the queue holds a header in each entry. Every class is then
+  // granted in the same cycle and each class gains a credit per cycle, so the
+  // oldest header is always eligible and the queue must drain in age order.
+  task automatic fill_queue(int p);
+    int queued [QUEUE_ENTRIES];
+    int index;
+    int cls;
+    int oldest;
+    int waited;
+    bit reported;
+
+    // crossbar credits used up
+    for (int c = 0; c < 4; c++)
+      xbar_hold[p][c] = 1'b1;
+    wait_cycles(4);
+    for (int c = 0; c < 4; c++)
+      repeat (xbar_given[p][c])
+        void'(push_header(p, pick(p, POOL_FORWARDED_CLASS, c)));
+    wait_departed(p, 600);
+    wait_cycles(20);
+    for (int c = 0; c < 4; c++)
+      if (xbar_given[p][c] != 0)
+        fail($sformatf("port %0d: %0d crossbar credits of class %0d unused before the fill", p, xbar_given[p][c], c));
+
+    // one header per entry
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      cls = i % 4;
+      if (pool_forwarded_class[p][cls].size() == 0) begin
+        fail($sformatf("port %0d: no forwarded vector of class %0d", p, cls));
+        return;
+      end
+      index = pool_forwarded_class[p][cls][(i / 4) % pool_forwarded_class[p][cls].size()];
+      queued[i] = push_header(p, index);
+    end
+    wait_cycles(60);
+    if (send_q[p].size() != 0 || order[p].size() != QUEUE_ENTRIES || shared_held[p] != 0)
+      fail($sformatf("port %0d: %0d headers queued, %0d unsent and %0d shared credits held with the crossbar credits withheld",
+                     p, order[p].size(), send_q[p].size(), shared_held[p]));
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      expect_departed(p, queued[i], 1'b0, $sformatf("queued header %0d without a crossbar credit", queued[i]));
+
+    // drain in age order
+    for (int c = 0; c < 4; c++)
+      xbar_hold[p][c] = 1'b0;
+    oldest = 0;
+    waited = 0;
+    reported = 1'b0;
+    while (oldest < QUEUE_ENTRIES && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+      while (oldest < QUEUE_ENTRIES && departed(p, queued[oldest]))
+        oldest++;
+      for (int i = oldest + 1; i < QUEUE_ENTRIES && !reported; i++) begin
+        if (departed(p, queued[i])) begin
+          fail($sformatf("port %0d: queued header %0d left before the older header %0d", p, queued[i],
+                         queued[oldest]));
+          reported = 1'b1;
+        end
+      end
+    end
+    if (oldest < QUEUE_ENTRIES)
+      fail($sformatf("port %0d: %0d of %0d queued headers left after the release", p, oldest, QUEUE_ENTRIES));
+  endtask
+
   task automatic ordering_scenario(int p);
     int np;
     int req;
@@ -1488,6 +1554,8 @@ module quad_agent_tb;
       xbar_limit[p][c] = XBAR_PLENTY;
       xbar_rate[p][c] = 100;
     end
+
+    fill_queue(p);
   endtask
 
   task automatic run_ordering();
@@ -1634,6 +1702,20 @@ module quad_agent_tb;
         reg_timed(1'b0, address + 16'(w), '0, data ^ 32'(w));
       reg_timed(1'b0, reg_address(p, SPACE_PORT, REG_AGENT_ID), '0, 32'(agent_id[p]));
     end
+
+    // reads leave contents unchanged
+    // Each read drives the complement of the stored value as write data, so a
+    // read taken for a write would show in the second read and would misroute
+    // the traffic behind it.
+    for (int i = 0; i < config_count; i++) begin
+      address = config_words[i][47:32];
+      data = config_value(address);
+      if (address[13:0] == {SPACE_PORT, REG_CONTROL})
+        data = data & 32'h1;
+      repeat (2)
+        reg_timed(1'b0, address, ~data, data);
+    end
+    wait_cycles(200);
     $display("longest register access under traffic %0.1f ns", access_max_ns);
     quiesce();
   endtask
@@ -1654,6 +1736,17 @@ module quad_agent_tb;
         reg_wr(commits[i][47:32], commits[i][31:0]);
       end
       wait_cycles(60);
+
+      // Reads before the commit carry write data that would commit, disable the
+      // tracker or change the shadow settings if they were taken for writes.
+      for (int i = 0; i < 64 && commits[i][48]; i++) begin
+        if (int'(commits[i][47:46]) != p || commits[i][45:32] == {SPACE_PORT, REG_CONTROL})
+          continue;
+        reg_timed(1'b0, commits[i][47:32], ~commits[i][31:0], commits[i][31:0]);
+      end
+      repeat (2)
+        reg_timed(1'b0, reg_address(p, SPACE_PORT, REG_CONTROL), 32'hFFFF_FFFE, 32'h1);
+
       commit_request[p] = cycle;
       reg_wr(reg_address(p, SPACE_PORT, REG_CONTROL), 32'h3);
       commit_ack[p] = cycle;
