@@ -10,3 +10,5 @@ cts-2,9873e75 with the clock-tree stage of the next commit,clock tree and repair
 cts-3,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-31.6,-186.8,-2.0,not run,not run,25984,64,cts-3.rst
 route-1,3306ae1 to 8328a26,global route (detailed route stopped),-201.1,-98827.6,-109.8,77,85668 after the first round,,,route-1.rst
 route-2,586d9f8,detailed route and final (signoff-1),-266.8,-173531.8,-129.7,77,1793 after 16 rounds,25984,64,route-2.rst
+cts-4,eb376d4,clock tree and global route,-181.4,-73094.9,-79.7,69,not run,25815,64,cts-4.rst
+cts-5,eb376d4 with clock wires at 28 ohm/um,clock tree and repair (stopped),-50.2,-1033.3,-30.0,not run,not run,,,cts-4.rst
