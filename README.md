@@ -38,6 +38,7 @@ The test command is `make test`. CI runs it through `.ci/run`. It runs:
 Other targets:
 
 - `make model`: the Murphi models of the ordering queue and the pipeline (needs the Debian package rumur). It runs outside CI.
+- `make bench`: the bench's ten runs in Verilator on the kit's cell models (two fail, see Open).
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan place cts route final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
@@ -74,4 +75,5 @@ Every failing sign-off item of `signoff-1`, and each own check that fails, has a
 - `signoff-1` ran on the final database before the supply fix. The final stage was rerun with the fix and grid, ir, structure and crossings pass on it in a partial run; no complete run has been made on it.
 - `make signoff` has not been run to the end from a clean checkout. A run in a fresh clone rebuilt synthesis, floorplan, placement and the clock tree with the same placement, byte for byte, as the working tree; routing takes about 5 hours.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
-- Two mutants survive (the bridge's write flag between accesses, and the inverted clock of one queue entry's gate). Neither is thought to change an output, but the sign-off command could not prove it.
+- Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
+- `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` (4 failures) and `mgmt_reset` (6), as it did before the new tests. The sign-off command's bench, on its own cell models, passes all 14 items. A probe with a plain model of the reset synchronizer's flop (DFFASRHQNx1) in place of the kit's made both runs pass, so the kit model under Verilator is the likely cause; it is not yet mended.
