@@ -12,3 +12,4 @@ route-1,3306ae1 to 8328a26,global route (detailed route stopped),-201.1,-98827.6
 route-2,586d9f8,detailed route and final (signoff-1),-266.8,-173531.8,-129.7,77,1793 after 16 rounds,25984,64,route-2.rst
 cts-4,eb376d4,clock tree and global route,-181.4,-73094.9,-79.7,69,not run,25815,64,cts-4.rst
 cts-5,eb376d4 with clock wires at 28 ohm/um,clock tree and repair (stopped),-50.2,-1033.3,-30.0,not run,not run,,,cts-4.rst
+route-3,eb376d4 from a clean checkout,make signoff to GDS and sign-off (signoff-2),-263.8,-125377.8,-78.6,66,40 after 16 rounds,25815,64,route-3.rst

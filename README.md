@@ -2,11 +2,11 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The flow on OpenROAD-flow-scripts has run from synthesis to GDS, and the whole sign-off command has run once on the final database (`signoff-1`, `runs/route-2.rst`): SIGNOFF FAIL, with 18 checks passed and 10 failed. Three of the ten (structure, crossings, grid) came from the configuration and the final stage and are mended; with that, ir passes too, in a partial run on the rebuilt final database. Routing, DRC, LVS, slack, clocks and electrical fail and stand in `signoff/pending`, with the floorplan check and the bus plan.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). `make signoff` has run to the end from a clean checkout of commit `eb376d4` (`route-3`, `runs/route-3.rst`) in 4 h 22 min. Its sign-off run `signoff-2` gave SIGNOFF FAIL with 21 checks passed. Routing (30 markers, 3 shorts), LVS (the same 3 shorts), slack, clocks and electrical fail and stand in `signoff/pending`. The drc check failed only because its pending row no longer matched any marker, and record because the figures had moved; both rows are mended since.
 
-![Final quad_agent, run route-2](doc/figures/layout.png)
+![Final quad_agent, run route-3](doc/figures/layout.png)
 
-The final database of run `route-2` (commit `586d9f8` with the final-stage fix of the next commit), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the station registers of the bus plan along the west and east edges. The core is 283.88 x 142.56 um. The router's 1,793 remaining violations lie almost all in two spots a few micrometres east of the west pins, by port 3 (south) and port 0 (north).
+The final database of run `route-3` (commit `eb376d4`, built from a clean checkout), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the station registers of the bus plan along the west and east edges. The core is 283.88 x 142.56 um. The router's 40 remaining violations lie almost all in one spot a few micrometres east of port 3's west pins (south-west corner).
 
 ## Targets against results
 
@@ -18,12 +18,13 @@ The final database of run `route-2` (commit `586d9f8` with the final-stage fix o
 | Completion latency, east to west pins | at most 5 cycles | 5 | bench `test=latency` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `make signoff-ci` |
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
-| Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1`) | `place-4`, see `runs/synth-1.rst` |
+| Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1` and `signoff-2`) | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -266.8 ps at SS (1,872 endpoints), hold -129.7 ps at SS and -106.6 ps at FF in func, -267.2 ps in shift | `signoff-1` (`route-2`) |
-| Starting utilization | 56% | 56.0% (64.2% after the clock tree and at the final stage) | `place-4`, `cts-3`, `route-2`; outline in `runs/freeze.rst` |
-| SLVT share | at most 25% | 5.6% of 99,453 cells on the final database | `route-2` (`make check-floorplan`) |
-| Static IR drop | 2% per rail | 1.42% VDD, 1.48% VSS | `signoff run --only grid,ir,structure,crossings` on the final database of `route-2` after the supply fix |
+| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -263.8 ps at SS (1,832 endpoints), hold -76.3 ps at SS and -78.3 ps at FF in func, -78.6 ps in shift | `signoff-2` (`route-3`) |
+| Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
+| SLVT share | at most 25% | 5.8% of 94,742 cells on the final database | `route-3` (`make check-floorplan`) |
+| Cell density per region | at most 60% | west 59.7%, array 47.1%, east 53.5% on the final database | `route-3` (`make check-floorplan`) |
+| Static IR drop | 2% per rail | 1.42% VDD, 1.48% VSS | `signoff-2` (`route-3`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
 
@@ -46,7 +47,7 @@ Other targets:
 - `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers). `CHECK_DB=` names another database, such as the final one.
 - `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
 - `make xcheck`, `make scan-sim`, `make bus-plan`: the project's own checks (four-state simulation after reset in Icarus, scan shift through every chain of the placed or final netlist, the routed database against the bus plan). Each has a `-fail` target that runs it on a broken input and passes only when the check reports that input.
-- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command and the own checks, the floorplan check on the final database. It takes hours and runs outside CI. It has not yet been run to the end from a clean checkout.
+- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command and the own checks, the floorplan check on the final database. It runs outside CI. From a clean checkout it took 4 h 22 min in `route-3`, 2 h 11 min of it in detailed routing.
 
 ## Tools
 
@@ -65,15 +66,12 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-Every failing sign-off item of `signoff-1`, and each own check that fails, has a row in `signoff/pending`.
+Every failing sign-off item of `signoff-2`, and each own check that fails, has a row in `signoff/pending`.
 
-- Routing: detailed routing of `route-2` stopped after its 16th round with 1,793 violations, so routing, DRC and LVS fail (415 shorts in the routing check, 153 DRC markers, 122 LVS shorts). Almost all lie where timing and hold buffers pack the cells to about 94% next to the west pins of port 3 and port 0; the region average that the floorplan check reads (61.1% in the west) does not show it. Detailed routing took 4 h 35 min on 10 threads.
-- Timing is not met: setup -266.8 ps and hold -129.7 ps in func, hold -267.2 ps in shift, removal -8 to -10 ps at the core reset synchronizer in shift. The clock nets below the gates carry no wire rule or layer limit since `route-1`, their registers are clocked up to 185 ps after the ungated ones, and their clock pins see up to 227 ps of slew against 60. No repair or ECO has yet run on the routed database.
-- Electrical: the scan enables of the HDM decoders' shadow registers see up to 0.78 ns of slew against 0.32.
-- The west region's cell density is 61.1% against the 60% that the plan sets (`make check-floorplan` on the final database).
-- The bus plan: 30 of its 100 items fail on the final database. The flow does not steer the segment nets to M4 and M6, the east header segments have hops of up to 171 um against 50, and their stations miss setup by up to 168 ps.
-- `signoff-1` ran on the final database before the supply fix. The final stage was rerun with the fix and grid, ir, structure and crossings pass on it in a partial run; no complete run has been made on it.
-- `make signoff` has not been run to the end from a clean checkout. A run in a fresh clone rebuilt synthesis, floorplan, placement and the clock tree with the same placement, byte for byte, as the working tree; routing takes about 5 hours.
+- Routing: detailed routing of `route-3` ended its 16th round with 40 violations, so routing (30 markers, 3 shorts) and LVS (the same 3 shorts) fail. All but five lie in a 2 x 3 um spot beside port 3's west pins, where cells still fill about 80% of the area. DRC finds no marker outside the classes that stock blocks break, on the windows that it samples.
+- Timing is not met: setup -263.8 ps at SS and hold -76.3 ps at SS and -78.3 ps at FF in func, hold -78.6 ps in shift. The registers below the clock gates are clocked up to 563 ps against about 430 for the ungated ones, and 228 of their clock pins see up to 195 ps of slew against 60, because the tree builder leaves leaf nets of the gated trees up to 124 um across and the router takes them on M2 and M3. Port skew reaches 67 ps against 47. No repair runs after global routing: the one tried lost setup and stopped in the incremental route (`runs/cts-4.rst`), and no ECO has yet run on the routed database.
+- Electrical: the scan enables of the HDM decoders' shadow registers see up to 0.74 ns of slew against 0.32.
+- The bus plan: 25 of its 100 items fail on the final database of `route-3`. The flow does not steer the segment nets to M4 and M6, the east header segments have hops of up to 171 um against 50, and their stations miss setup by up to 159 ps. Every station position passes.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` (4 failures) and `mgmt_reset` (6), as it did before the new tests. The sign-off command's bench, on its own cell models, passes all 14 items. A probe with a plain model of the reset synchronizer's flop (DFFASRHQNx1) in place of the kit's made both runs pass, so the kit model under Verilator is the likely cause; it is not yet mended.
