@@ -62,6 +62,107 @@ dict for {key pin_names} $pins_by_macro {
 }
 detailed_placement
 
+# GATED LEAVES
+# Below the clock gates the tree builder ignores the cluster diameter, so in
+# route-3 leaf buffers drove up to 25 registers across 124 um, and once
+# routed 228 clock pins below the gates saw up to 195 ps of slew at TT.
+# Each such leaf net is split by location into groups of at most 12
+# registers within 24 um (half perimeter). The leaf buffer keeps the first
+# group and a copy of it, on the same input, drives each other group from
+# its centre, so the registers keep their number of stages.
+proc register_pins_by_net {pin_names} {
+  set block [ord::get_db_block]
+  set by_net {}
+  foreach pin_name $pin_names {
+    lassign [split $pin_name /] inst_name mterm_name
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  return $by_net
+}
+
+proc iterm_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc compare_axis {axis a b} {
+  return [expr {[lindex [iterm_point $a] $axis] - [lindex [iterm_point $b] $axis]}]
+}
+
+proc span {iterms} {
+  set xs [lmap iterm $iterms {lindex [iterm_point $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [iterm_point $iterm] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Clock pins split at the median of the longer side of their box until each
+# group is small enough.
+proc split_group {iterms max_count max_span} {
+  lassign [span $iterms] width height
+  if {[llength $iterms] <= $max_count && $width + $height <= $max_span} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list compare_axis $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+    [split_group [lrange $sorted $half end] $max_count $max_span]]
+}
+
+proc group_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [iterm_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set leaf_index 0
+set split_nets 0
+set leaf_copies 0
+set max_span [expr {24 * $dbu}]
+foreach root [clock_root_nets] {
+  set pending_gates [dict get [clock_tree $root] gates]
+  while {[llength $pending_gates]} {
+    set gate [lindex $pending_gates 0]
+    set pending_gates [lrange $pending_gates 1 end]
+    set tree [clock_tree [[$gate findITerm GCLK] getNet]]
+    lappend pending_gates {*}[dict get $tree gates]
+    dict for {net_name iterms} [register_pins_by_net [dict get $tree registers]] {
+      set net [$block findNet $net_name]
+      set leaf [[$net getFirstOutput] getInst]
+      if {![is_buffer $leaf]} continue
+      lassign [span $iterms] width height
+      if {$width + $height <= 30 * $dbu && [llength $iterms] <= 16} continue
+      set groups [split_group $iterms 12 $max_span]
+      incr split_nets
+      $leaf setLocation {*}[group_centre [lindex $groups 0]]
+      foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$leaf getMaster] "clkleaf_$leaf_index"]
+        set copy_net [odb::dbNet_create $block "clknet_leaf_gated_$leaf_index"]
+        incr leaf_index
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation {*}[group_centre $group]
+        $copy setPlacementStatus PLACED
+        incr leaf_copies
+      }
+    }
+  }
+}
+utl::report "Gated leaves: $split_nets leaf nets split, $leaf_copies leaf buffers added"
+detailed_placement
+
 # GATED BRANCHES
 # The tree builder puts the clock gates on a tree of their own and builds a
 # tree under each gate, and it balances the two against the ungated registers
@@ -234,7 +335,11 @@ set_false_path -setup -from [get_ports scan_en]
 # The bus plan puts a repeater at least every 50 um on the long header and
 # completion buses, and placement alone left hops of up to 213 um. Every
 # signal net longer than that is buffered here, ahead of timing repair.
-repair_design -max_wire_length 50
+# Slew and capacitance are repaired with a margin of a fifth, since routed
+# nets came out slower than their estimates: at global route in cts-4 the
+# worst path passed a BUFx2 driving 12 loads at 171 ps, and the routed scan
+# enables reached 0.74 ns against the limit of 0.32.
+repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20
 
 # Uncapped, setup repair cycled through the same endpoints for over 15
 # minutes without gain. With this cap it ends in about 9.
