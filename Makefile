@@ -32,11 +32,11 @@ ci-flow: place
 test: lint signoff-ci ci-flow
 
 # FULL SIGN-OFF
-# The design rebuilt to GDS, the whole sign-off run and the project's own
-# scripts, the floorplan check on the final database. Every one runs, and
-# any failure fails the target.
+# The design rebuilt to GDS, the whole sign-off run, the project's own
+# scripts with the floorplan check on the final database, and the hand-off
+# views. Every one runs, and any failure fails the target.
 signoff: final
-	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan CHECK_DB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan views CHECK_DB=$(FLOW_RESULTS)/6_final.odb
 
 signoff-run:
 	signoff run signoff/quad_agent.toml -j 14 --out build/signoff/quad_agent

@@ -388,6 +388,10 @@ Clock tree, scan and clock gating
   clock pins are taken off the tree before CTS and hung on the register tree
   after it, so that macros and their registers are balanced. ``mgmt_clk``
   drives only the bridge front end near the north edge.
+- Below the clock gates the tree builder ignores the cluster diameter and
+  leaves leaf nets up to 124 um across. Each wide leaf net is split by
+  location after the tree is built, each group driven by a copy of the leaf
+  buffer, so the registers keep their number of stages.
 - The tree builder balances the branches behind clock gates against the
   ungated registers only coarsely, so each clock gate whose registers are
   early on average gets a chain of buffers in front of its clock pin, towards

@@ -43,6 +43,8 @@ CTS_SECTIONS = CLOCK TREE
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl net_walk.tcl)
 ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
+ECO_INPUTS = $(FLOW_BUILD)/route.hash $(FLOW_PROJECT)/flow/scripts/eco.tcl $(FLOW_PROJECT)/flow/scripts/stage_report.tcl
+ECO_SECTIONS = DETAILED ROUTE
 FINAL_INPUTS = $(FLOW_BUILD)/route.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL
 
@@ -68,16 +70,19 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/place.hash flow-stamp-force
 	$(call content_hash,$(CTS_INPUTS),$(CTS_SECTIONS))
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/cts.hash flow-stamp-force
 	$(call content_hash,$(ROUTE_INPUTS),$(ROUTE_SECTIONS))
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash flow-stamp-force
+	$(call content_hash,$(ECO_INPUTS),$(ECO_SECTIONS))
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/route.hash flow-stamp-force
 	$(call content_hash,$(FINAL_INPUTS),$(FINAL_SECTIONS))
 
 # STAGES
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.hash
@@ -126,6 +131,22 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/final.has
 	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(addprefix $(ORFS_RESULTS)/,6_final.gds 6_final.v 6_final.sdc 6_final.spef) $(FLOW_RESULTS)/
 	cp $(ORFS_RESULTS)/6_final.odb $@
+
+# ECO
+# Timing and slew repaired on the extracted parasitics of the routed
+# database, and the changed nets routed again, in a work folder of its own.
+# The final stage does not read its result yet, since its routing step has
+# not yet run on this design.
+ECO_WORK = $(FLOW_BUILD)/eco
+ECO_RESULTS = $(ECO_WORK)/results/asap7/quad_agent/base
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.hash
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route.odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	$(ORFS_LATE) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_3_eco run
+	cp $(ECO_RESULTS)/5_3_eco.odb $@
 
 # CHECKS
 PLATFORM_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
@@ -192,6 +213,25 @@ bus-plan-fail:
 	sed '2s/,0\.020,0\.875,/,0.500,0.875,/' $(FLOW_PROJECT)/flow/bus_plan.csv > $(FLOW_BUILD)/moved_bus_plan.csv
 	! BUS_PLAN=$(FLOW_BUILD)/moved_bus_plan.csv $(BUS_PLAN_CHECK) > $(FLOW_BUILD)/bus_plan_fail.log 2>&1
 	grep -Eq "FAIL west_hdr0_h0: [1-9][0-9]* of [0-9]+ station registers outside the planned region" $(FLOW_BUILD)/bus_plan_fail.log
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics and constraints of the final database, its
+# abstract, and a timing view for each corner, each corner in a session of
+# its own.
+VIEW_DIR = $(FLOW_BUILD)/views
+VIEW_WRITE = PROJECT_DIR=$(FLOW_PROJECT) FINAL_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+  VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/write_views.tcl
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.odb
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=slow LIB_LIST="$(PLATFORM_LIBS)" $(VIEW_WRITE)
+	VIEW_CORNER=fast LIB_LIST="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" $(VIEW_WRITE)
+	cp $(addprefix $(FLOW_RESULTS)/6_final.,gds v spef) $(VIEW_DIR)/
+	cp $(FLOW_PROJECT)/flow/constraints/func.sdc $(FLOW_PROJECT)/flow/constraints/shift.sdc \
+	  $(FLOW_PROJECT)/flow/bus_plan.csv $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
 
 # LAYOUT PICTURE
 # The picture in doc/figures of the final database, drawn off screen.

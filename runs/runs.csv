@@ -13,3 +13,7 @@ route-2,586d9f8,detailed route and final (signoff-1),-266.8,-173531.8,-129.7,77,
 cts-4,eb376d4,clock tree and global route,-181.4,-73094.9,-79.7,69,not run,25815,64,cts-4.rst
 cts-5,eb376d4 with clock wires at 28 ohm/um,clock tree and repair (stopped),-50.2,-1033.3,-30.0,not run,not run,,,cts-4.rst
 route-3,eb376d4 from a clean checkout,make signoff to GDS and sign-off (signoff-2),-263.8,-125377.8,-78.6,66,40 after 16 rounds,25815,64,route-3.rst
+cts-6a,b15b85d with a buffer stage under each group,clock tree (stopped in setup repair),,,,not run,not run,,,cts-6.rst
+cts-6,70db624,clock tree and global route,-178.2,-62351.6,-103.9,0,not run,26052,64,cts-6.rst
+cts-7,70db624 with every gated tree net split,clock tree and repair,-52.1,-741.3,-31.2,not run,not run,26019,64,cts-6.rst
+route-4,70db624,detailed route and final (signoff-3),-230.5,-110341.4,-92.5,0,1202 after 16 rounds,26052,64,route-4.rst

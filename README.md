@@ -2,11 +2,11 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). `make signoff` has run to the end from a clean checkout of commit `eb376d4` (`route-3`, `runs/route-3.rst`) in 4 h 22 min. Its sign-off run `signoff-2` gave SIGNOFF FAIL with 21 checks passed. Routing (30 markers, 3 shorts), LVS (the same 3 shorts), slack, clocks and electrical fail and stand in `signoff/pending`. The drc check failed only because its pending row no longer matched any marker, and record because the figures had moved; both rows are mended since.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest full run, `route-4` (commit `70db624`, `runs/route-4.rst`), took the design from synthesis to GDS in one build folder, and its sign-off run `signoff-3` gave SIGNOFF FAIL with 22 checks passed. Routing (1,202 router violations in the two west corners), LVS (73 shorts), DRC, slack, clocks and electrical fail and stand in `signoff/pending`. An ECO on its routed database brought setup to -65.0 ps and met hold before the changed nets were routed; its detailed routing has not yet run (see Open). `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
 
-![Final quad_agent, run route-3](doc/figures/layout.png)
+![Final quad_agent, run route-4](doc/figures/layout.png)
 
-The final database of run `route-3` (commit `eb376d4`, built from a clean checkout), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the station registers of the bus plan along the west and east edges. The core is 283.88 x 142.56 um. The router's 40 remaining violations lie almost all in one spot a few micrometres east of port 3's west pins (south-west corner).
+The final database of run `route-4` (commit `70db624`), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the station registers of the bus plan along the west and east edges. The core is 283.88 x 142.56 um. Almost all of the router's 1,202 remaining violations lie in the south-west and north-west corners, beside port 3's and port 0's west pins.
 
 ## Targets against results
 
@@ -20,11 +20,11 @@ The final database of run `route-3` (commit `eb376d4`, built from a clean checko
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
 | Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1` and `signoff-2`) | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -263.8 ps at SS (1,832 endpoints), hold -76.3 ps at SS and -78.3 ps at FF in func, -78.6 ps in shift | `signoff-2` (`route-3`) |
+| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -230.5 ps at SS (1,707 endpoints), hold -81.4 ps at SS and -92.5 ps at FF in func, -92.6 ps in shift | `signoff-3` (`route-4`) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
-| SLVT share | at most 25% | 5.8% of 94,742 cells on the final database | `route-3` (`make check-floorplan`) |
-| Cell density per region | at most 60% | west 59.7%, array 47.1%, east 53.5% on the final database | `route-3` (`make check-floorplan`) |
-| Static IR drop | 2% per rail | 1.42% VDD, 1.48% VSS | `signoff-2` (`route-3`) |
+| SLVT share | at most 25% | 5.7% of 96,095 cells on the final database | `route-4` (`make check-floorplan`) |
+| Cell density per region | at most 60% | not met: west 60.3%, array 48.1%, east 54.3% on the final database | `route-4` (`make check-floorplan`) |
+| Static IR drop | 2% per rail | 1.42% VDD, 1.48% VSS | `signoff-3` (`route-4`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
 
@@ -42,12 +42,14 @@ Other targets:
 - `make bench`: the bench's ten runs in Verilator on the kit's cell models (two fail, see Open).
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan place cts route final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
+- `make eco`: the ECO stage on the routed database. It extracts the routed parasitics, repairs slew, setup and hold on them, legalizes only the new and resized cells, and routes again the nets that changed, in `build/flow/eco`. The final stage does not read its result yet (see Open).
+- `make views`: the hand-off views of the final database in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF, a Liberty timing view for each of the slow and fast corners (each written in a session of its own, without the SDC's driving cell), the pin order and the bus plan. `make signoff` builds them too.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
 - `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers). `CHECK_DB=` names another database, such as the final one.
 - `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
 - `make xcheck`, `make scan-sim`, `make bus-plan`: the project's own checks (four-state simulation after reset in Icarus, scan shift through every chain of the placed or final netlist, the routed database against the bus plan). Each has a `-fail` target that runs it on a broken input and passes only when the check reports that input.
-- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command and the own checks, the floorplan check on the final database. It runs outside CI. From a clean checkout it took 4 h 22 min in `route-3`, 2 h 11 min of it in detailed routing.
+- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command, the own checks with the floorplan check on the final database, and `make views`. It runs outside CI. From a clean checkout it took 4 h 22 min in `route-3`, 2 h 11 min of it in detailed routing; detailed routing alone took 3 h 30 min in `route-4`.
 
 ## Tools
 
@@ -66,12 +68,15 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-Every failing sign-off item of `signoff-2`, and each own check that fails, has a row in `signoff/pending`.
+Every failing sign-off item of `signoff-3`, and each own check that fails, has a row in `signoff/pending`.
 
-- Routing: detailed routing of `route-3` ended its 16th round with 40 violations, so routing (30 markers, 3 shorts) and LVS (the same 3 shorts) fail. All but five lie in a 2 x 3 um spot beside port 3's west pins, where cells still fill about 80% of the area. DRC finds no marker outside the classes that stock blocks break, on the windows that it samples.
-- Timing is not met: setup -263.8 ps at SS and hold -76.3 ps at SS and -78.3 ps at FF in func, hold -78.6 ps in shift. The registers below the clock gates are clocked up to 563 ps against about 430 for the ungated ones, and 228 of their clock pins see up to 195 ps of slew against 60, because the tree builder leaves leaf nets of the gated trees up to 124 um across and the router takes them on M2 and M3. Port skew reaches 67 ps against 47. No repair runs after global routing: the one tried lost setup and stopped in the incremental route (`runs/cts-4.rst`), and no ECO has yet run on the routed database.
-- Electrical: the scan enables of the HDM decoders' shadow registers see up to 0.74 ns of slew against 0.32.
-- The bus plan: 25 of its 100 items fail on the final database of `route-3`. The flow does not steer the segment nets to M4 and M6, the east header segments have hops of up to 171 um against 50, and their stations miss setup by up to 159 ps. Every station position passes.
+- Routing: detailed routing of `route-4` ended its 16th round with 1,202 violations (40 in `route-3`), so routing, LVS (73 shorts, VDD to VSS among them) and DRC (155 markers outside the classes that stock blocks break) fail. Almost all lie in the south-west and north-west corners beside port 3's and port 0's west pins, where cells fill 76% and 81% of the area. The clock-leaf copies and a larger hold repair added to those corners. They need lower placement density there.
+- Timing is not met: setup -230.5 ps at SS, hold -81.4 ps at SS and -92.5 ps at FF in func, -92.6 ps in shift. The registers below the clock gates are clocked up to 595 ps against about 430 for the ungated ones. The wide leaf nets below the gates are now split (57 clock pins over the 60 ps slew limit, 228 before), but inner nets of the gated trees still come out about 80 ps later once routed than estimated, and port skew reached 82 ps against 47.
+- The ECO stage (`make eco`) repairs on the extracted parasitics of the routed database. On `route-4` its repairs gave setup -65.0 ps (141 endpoints) and met hold with a 5 ps margin, on estimates for the 10,265 nets that it changed. Its detailed routing was stopped in its first round to free memory, so its routed result is unknown, and the final stage does not read it yet.
+- Electrical: slew up to 0.55 ns against 0.32 on about 1,100 to 1,200 pins, the scan enables first, and one output 3.8 fF over its capacitance limit.
+- The bus plan: 24 of its 100 items fail on the final database of `route-4`. The flow does not steer the segment nets to M4 and M6, so 11 segments have under 90% of their length there. The east header segments have hops of up to 219 um against 50, and their stations miss setup by up to 139 ps. The setup repair after the tree removes buffers (242 in `route-4`) after `repair_design` has spaced the repeaters, the likely cause of those hops; the ECO keeps every buffer. Every station position passes.
+- The floorplan check fails on the final database of `route-4`: the west region is at 60.3% cell density against 60%.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` (4 failures) and `mgmt_reset` (6), as it did before the new tests. The sign-off command's bench, on its own cell models, passes all 14 items. A probe with a plain model of the reset synchronizer's flop (DFFASRHQNx1) in place of the kit's made both runs pass, so the kit model under Verilator is the likely cause; it is not yet mended.
+- The hand-off views of `make views` were written from the final database of `route-4` and read back only for spot checks (the fast view's clock-to-output of `east_hdr0_valid` is 286 ps against 484 ps in the slow view). No top-level run has read them.
