@@ -10,6 +10,7 @@ all: place
 -include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tb/own.mk
 
 # CHECKS RUN BY CI

@@ -308,6 +308,12 @@ placement (scan flops swapped in, no repair buffers yet) plus 9,404 um2 of
 macros, divided by the starting utilization of 0.56. Our first estimate of about
 14,100 um2 of cells gives about 42,000 um2, so about 290 x 145 um.
 
+At RTL freeze the netlist held 13,256.4 um2 of cells with scan flops swapped
+in, which with 9,403.3 um2 of macros gives a core of 40,469.7 um2. Rounded up
+to whole row pairs at a 2:1 aspect, the core is 283.878 x 142.560 um and the
+die, with a 2.16 um margin, 288.198 x 146.880 um (42,330.5 um2). These boxes
+are now fixed in the flow's settings and no longer follow the netlist.
+
 The block average hides crowded ends, so each region's width is derived from
 the cell area of its own units at no more than 60% local density. A region of
 width ``w`` holds at most ``0.60 * 145 * w`` um2 of cells. The first split is

@@ -34,11 +34,12 @@ export SYNTH_ARGS     = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-# The outline is computed from the netlist by floorplan.tcl; these are its inputs.
+# The outline was fixed at RTL freeze, from the netlist's cell and macro area
+# at the starting utilization (doc/plan.rst, Floorplan). START_UTILIZATION is
+# what the floorplan check holds the netlist to.
+export DIE_AREA          = 0 0 288.198 146.880
+export CORE_AREA         = 2.160 2.160 286.038 144.720
 export START_UTILIZATION = 56
-export ASPECT_RATIO      = 0.5
-export CORE_MARGIN       = 2.16
-export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

@@ -32,7 +32,7 @@ SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_PROJECT)/flow
   $(FLOW_PROJECT)/flow/constraints/func.sdc
 SYNTH_SECTIONS = TOP,SOURCES,MACROS,LIBRARIES AND CORNERS,SYNTHESIS
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash $(FLOW_PROJECT)/flow/bus_plan.csv \
-  $(addprefix $(FLOW_PROJECT)/flow/scripts/,outline.tcl pins.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,pins.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
 FLOORPLAN_SECTIONS = FLOORPLAN,ROUTING
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,post_global_place.tcl scan_stitch.tcl place_checks.tcl)
@@ -213,25 +213,6 @@ bus-plan-fail:
 	sed '2s/,0\.020,0\.875,/,0.500,0.875,/' $(FLOW_PROJECT)/flow/bus_plan.csv > $(FLOW_BUILD)/moved_bus_plan.csv
 	! BUS_PLAN=$(FLOW_BUILD)/moved_bus_plan.csv $(BUS_PLAN_CHECK) > $(FLOW_BUILD)/bus_plan_fail.log 2>&1
 	grep -Eq "FAIL west_hdr0_h0: [1-9][0-9]* of [0-9]+ station registers outside the planned region" $(FLOW_BUILD)/bus_plan_fail.log
-
-# HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of the final database, its
-# abstract, and a timing view for each corner, each corner in a session of
-# its own.
-VIEW_DIR = $(FLOW_BUILD)/views
-VIEW_WRITE = PROJECT_DIR=$(FLOW_PROJECT) FINAL_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
-  VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/write_views.tcl
-
-.PHONY: views
-views: $(FLOW_RESULTS)/6_final.odb
-	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow LIB_LIST="$(PLATFORM_LIBS)" $(VIEW_WRITE)
-	VIEW_CORNER=fast LIB_LIST="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" $(VIEW_WRITE)
-	cp $(addprefix $(FLOW_RESULTS)/6_final.,gds v spef) $(VIEW_DIR)/
-	cp $(FLOW_PROJECT)/flow/constraints/func.sdc $(FLOW_PROJECT)/flow/constraints/shift.sdc \
-	  $(FLOW_PROJECT)/flow/bus_plan.csv $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
 
 # LAYOUT PICTURE
 # The picture in doc/figures of the final database, drawn off screen.

@@ -75,6 +75,11 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 42331
+
 # BENCH FIGURES
 [[goal]]
 figure = "bench_min_header_rate"
