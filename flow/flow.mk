@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash $(FLOW_PROJECT)/flow/bus_plan.csv \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pins.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
 FLOORPLAN_SECTIONS = FLOORPLAN,ROUTING
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash \
-  $(addprefix $(FLOW_PROJECT)/flow/scripts/,post_global_place.tcl scan_stitch.tcl place_checks.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,post_global_place.tcl scan_stitch.tcl scan_enable_tree.tcl place_checks.tcl)
 PLACE_SECTIONS = PLACEMENT,REPAIR
 CTS_INPUTS = $(FLOW_BUILD)/place.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_cts.tcl post_cts.tcl net_walk.tcl scan_reorder.tcl stage_report.tcl)
@@ -45,7 +45,7 @@ ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
 ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
 ECO_INPUTS = $(FLOW_BUILD)/route.hash $(FLOW_PROJECT)/flow/scripts/eco.tcl $(FLOW_PROJECT)/flow/scripts/stage_report.tcl
 ECO_SECTIONS = DETAILED ROUTE
-FINAL_INPUTS = $(FLOW_BUILD)/route.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
+FINAL_INPUTS = $(FLOW_BUILD)/eco.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL
 
 # The lines of the named sections of config.mk; TOP is what stands above the
@@ -72,13 +72,14 @@ $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/cts.hash flow-stamp-force
 	$(call content_hash,$(ROUTE_INPUTS),$(ROUTE_SECTIONS))
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash flow-stamp-force
 	$(call content_hash,$(ECO_INPUTS),$(ECO_SECTIONS))
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/route.hash flow-stamp-force
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
 	$(call content_hash,$(FINAL_INPUTS),$(FINAL_SECTIONS))
 
 # STAGES
-.PHONY: synth floorplan place cts route eco final
+.PHONY: synth floorplan global-place place cts route eco final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
@@ -98,11 +99,18 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/floor
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
+# Global placement ends with the scan stitch, the scan enable tree and the
+# placement checks (post_global_place.tcl), and is as far as CI goes.
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.hash
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
+
 # Timing is repaired once after detailed placement, and the repaired
 # database stands as the placed one for the later stages.
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.hash
-	rm -f $(ORFS_RESULTS)/3_*
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -f $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_6_* $(ORFS_RESULTS)/3_place.*
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_6_place_repair_timing
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(FLOW_RESULTS)/
@@ -126,17 +134,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/route.hash
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	cp $(ORFS_RESULTS)/5_2_route.odb $@
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/final.hash
-	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.*
-	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-	cp $(addprefix $(ORFS_RESULTS)/,6_final.gds 6_final.v 6_final.sdc 6_final.spef) $(FLOW_RESULTS)/
-	cp $(ORFS_RESULTS)/6_final.odb $@
-
 # ECO
-# Timing and slew repaired on the extracted parasitics of the routed
-# database, and the changed nets routed again, in a work folder of its own.
-# The final stage does not read its result yet, since its routing step has
-# not yet run on this design.
+# Timing and slew are repaired on the extracted parasitics of the routed
+# database, and the changed nets are routed again, in a work folder of its
+# own. Its result stands as the routed database of the final stage.
 ECO_WORK = $(FLOW_BUILD)/eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/quad_agent/base
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.hash
@@ -148,6 +149,13 @@ $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.hash
 	  RUN_LOG_NAME_STEM=5_3_eco run
 	cp $(ECO_RESULTS)/5_3_eco.odb $@
 
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/final.hash
+	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.*
+	cp $(FLOW_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_2_route.odb
+	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(addprefix $(ORFS_RESULTS)/,6_final.gds 6_final.v 6_final.sdc 6_final.spef) $(FLOW_RESULTS)/
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
 # CHECKS
 PLATFORM_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
@@ -157,7 +165,7 @@ CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 FLOORPLAN_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLACED_DB=$(CHECK_DB) \
   FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb \
   $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/check_floorplan.tcl
-PLACE_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
+PLACE_CHECK = PROJECT_DIR=$(FLOW_PROJECT) PLACED_DB=$(CHECK_DB) \
   LIB_LIST="$(PLATFORM_LIBS)" \
   $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/place_checks.tcl
 
@@ -184,7 +192,7 @@ check-place-fail:
 .PHONY: place-report unit-count
 place-report:
 	mkdir -p $(FLOW_BUILD)/reports
-	PROJECT_DIR=$(FLOW_PROJECT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
+	PROJECT_DIR=$(FLOW_PROJECT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLACED_DB=$(CHECK_DB) \
 	  LIB_LIST="$(PLATFORM_LIBS)" $(OPENROAD) -threads 8 -no_init -exit $(FLOW_PROJECT)/flow/scripts/place_report.tcl \
 	  > $(FLOW_BUILD)/reports/place.txt
 	grep -A3 "^TIMING" $(FLOW_BUILD)/reports/place.txt

@@ -342,8 +342,10 @@ set_false_path -setup -from [get_ports scan_en]
 repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20
 
 # Uncapped, setup repair cycled through the same endpoints for over 15
-# minutes without gain. With this cap it ends in about 9.
-repair_timing_helper -setup -max_iterations 1000
+# minutes without gain. With this cap it ends in about 9. It removes no
+# buffer, since in route-4 it took out 242 of the repeaters placed above and
+# left hops of up to 219 um on the east header segments.
+repair_timing_helper -setup -max_iterations 1000 -skip_buffer_removal
 
 # The platform bars every *xp* cell, its hold buffers HB1xp67 to HB4xp67
 # among them, so hold repair strung BUFx2 cells of about 11 ps each: five in
