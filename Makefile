@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint bench cases model synth floorplan global-place place signoff-early signoff-ci ci-flow signoff signoff-run clean
+.PHONY: all test lint bench cases model synth floorplan legal-place place signoff-early signoff-ci ci-flow signoff signoff-run clean
 
 all: place
 
@@ -22,16 +22,16 @@ lint:
 signoff-ci:
 	signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-signoff-early: global-place
-	signoff run signoff/quad_agent.toml --early build/flow/results/3_3_place_gp.odb
+signoff-early: legal-place
+	signoff run signoff/quad_agent.toml --early build/flow/results/3_5_place_dp.odb
 
 # The flow through global placement, which ends with the scan stitch and the
-# placement checks, then the floorplan and scan check, each of the two also
-# seen to fail on a bad input, the early sign-off run and the placement report,
-# all on the globally placed database.
-ci-flow: global-place
+# placement checks, and legalization. Then the floorplan and scan check, each
+# of the two also seen to fail on a bad input, the early sign-off run and the
+# placement report, all on the legalized database before timing repair.
+ci-flow: legal-place
 	$(MAKE) check-place check-place-fail check-floorplan check-floorplan-fail signoff-early place-report \
-	  CHECK_DB=build/flow/results/3_3_place_gp.odb
+	  CHECK_DB=build/flow/results/3_5_place_dp.odb
 
 test: lint signoff-ci ci-flow
 

@@ -367,12 +367,71 @@ estimates.
 Bus plan
 --------
 
-The bus plan is a committed table in the flow. It gives each ingress, egress
-and completion bus of each port its layers, the position of every station
-register and the repeater spacing of every segment. The floorplan script reads
-it to place the station registers. After routing, a project script holds the
-routed database to it and reports the worst slack of every segment from
-extracted parasitics.
+The bus plan is a committed table in the flow (``flow/bus_plan.csv``). It
+gives each ingress, egress and completion bus of each port its layers, the
+position of every station register and the repeater spacing of every segment.
+The floorplan script reads it to place the station registers, and after
+routing ``make bus-plan`` holds the routed database to it, with the worst
+setup and hold slack of every segment from extracted parasitics.
+
+Stations
+~~~~~~~~
+
+The stations are the pipeline registers that the buses pass through, so their
+number follows from the latency bounds and not from the wire. A header takes
+7 register stages from the west pins to the east pins against the 9-cycle
+bound, and a completion takes 5 against its bound of 5. Across the die the
+wire itself is fast (below), so no station is added for distance and the two
+spare header cycles stay unused.
+
+========= ======= ========================== =============== ==============
+Bus       Station Register                   Position (x, y  Region (um)
+                                             as a share of
+                                             the core)
+========= ======= ========================== =============== ==============
+west_hdrN h0      H0 input register          0.020, band N   4 x 30
+west_hdrN h3      H3 over the macro array    0.500, band N   none
+east_hdrN h6      H6 output register          0.980, band N   4 x 30
+east_cplN c0      C0 input register          0.950, band N   3 x 30
+east_cplN c3      C3 in the north or south   0.500, channel  12 x 8
+                  channel
+west_cplN c4      C4 output register         0.050, band N   3 x 30
+========= ======= ========================== =============== ==============
+
+Band N is the port's quarter of the edge, port 0 at the top. A station region
+is exclusive, since the legalizer keeps other cells out of it. Each one is
+sized to hold its registers at about 50% density (161 H0 registers take
+59 um2, 181 H6 registers 66 um2 and 129 completion registers 47 um2). The
+first regions were 8 um wide and held their registers at 20 to 27%, so a
+sixth of the west region stood almost empty next to the pins while the logic
+behind it was packed to over 80% (route-4).
+
+Layers and repeaters
+~~~~~~~~~~~~~~~~~~~~
+
+Headers run east-west on M4 and M6, the horizontal layers above the macros'
+M1 to M4 blockage over the channels, and M6 alone over the macro array.
+Completions may also use M2 between their stations in the channels. The
+repeater is a BUFx4, which at SS drives about 1.3 kOhm (from its delay slope)
+with about 24 ps of intrinsic delay and 0.53 fF of input. With the kit's wire
+values the Elmore delay of one hop of length L is
+
+  t(L) = 24 ps + 1.3 kOhm * (c * L + 0.53 fF) + r * c * L^2 / 2
+
+===== ============ ============ =================== =================
+Layer r (Ohm/um)   c (fF/um)    Delay-optimal        At 50 um: delay
+                                spacing              per mm, end slew
+===== ============ ============ =================== =================
+M4    20.3         0.189        about 110 um         0.84 ns/mm, 39 ps
+M6    11.9         0.176        about 150 um         0.78 ns/mm, 32 ps
+===== ============ ============ =================== =================
+
+We plan one repeater every 50 um, about half the delay-optimal spacing. That
+costs about a quarter more delay per mm than the optimum, which is small
+against the cycle (a full crossing of 288 um is about 250 ps), and keeps each
+hop's slew under 40 ps, so that a routed detour of twice the length still
+stays near 100 ps. The flow inserts the repeaters after the clock tree by
+wire length, and no later repair removes a buffer.
 
 Power grid and IR drop
 ----------------------

@@ -71,10 +71,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The builder balances a gated branch against the ungated registers by
-# levels, and picks each level's buffer from three sizes.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # Hold is first repaired here, and again after global routing. Scan shift
 # paths run from QN to SI with no logic between, so with 20 ps about 25,000

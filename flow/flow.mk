@@ -76,10 +76,10 @@ $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
 	$(call content_hash,$(FINAL_INPUTS),$(FINAL_SECTIONS))
 
 # STAGES
-.PHONY: synth floorplan global-place place cts route eco final
+.PHONY: synth floorplan legal-place place cts route eco final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+legal-place: $(FLOW_RESULTS)/3_5_place_dp.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
@@ -100,17 +100,18 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/floor
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
 # Global placement ends with the scan stitch, the scan enable tree and the
-# placement checks (post_global_place.tcl), and is as far as CI goes.
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.hash
+# placement checks (post_global_place.tcl). CI goes on to the legalized
+# placement, without the timing repair.
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/place.hash
 	rm -f $(ORFS_RESULTS)/3_*
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(ORFS_RESULTS)/3_5_place_dp.odb $@
 
 # Timing is repaired once after detailed placement, and the repaired
 # database stands as the placed one for the later stages.
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
-	rm -f $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_6_* $(ORFS_RESULTS)/3_place.*
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
+	rm -f $(ORFS_RESULTS)/3_6_*
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_6_place_repair_timing
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(FLOW_RESULTS)/
