@@ -17,3 +17,8 @@ cts-6a,b15b85d with a buffer stage under each group,clock tree (stopped in setup
 cts-6,70db624,clock tree and global route,-178.2,-62351.6,-103.9,0,not run,26052,64,cts-6.rst
 cts-7,70db624 with every gated tree net split,clock tree and repair,-52.1,-741.3,-31.2,not run,not run,26019,64,cts-6.rst
 route-4,70db624,detailed route and final (signoff-3),-230.5,-110341.4,-92.5,0,1202 after 16 rounds,26052,64,route-4.rst
+place-5,398cf82,placement repair,-64.1,-20798.7,0.2,not run,not run,23641,58,route-5.rst
+place-5b,398cf82 with the region widths of route-4,placement repair,-8.3,-8.3,0.3,not run,not run,,,route-5.rst
+cts-8,398cf82 with three buffer sizes,clock tree and setup repair (stopped in hold repair),-97.0,-29758.5,,not run,not run,,,route-5.rst
+cts-8b,bccad69,clock tree and repair,-128.8,-41771.8,3.1,not run,not run,,,route-5.rst
+route-5,bccad69,detailed route and final stage (without the ECO),-386.1,-176994.6,-59.8,82,19 after 16 rounds,26387,65,route-5.rst

@@ -2,11 +2,11 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest full run, `route-4` (commit `70db624`, `runs/route-4.rst`), took the design from synthesis to GDS in one build folder, and its sign-off run `signoff-3` gave SIGNOFF FAIL with 22 checks passed. Routing (1,202 router violations in the two west corners), LVS (73 shorts), DRC, slack, clocks and electrical fail and stand in `signoff/pending`. An ECO on its routed database brought setup to -65.0 ps and met hold before the changed nets were routed; its detailed routing has not yet run (see Open). `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-5` (commit `bccad69`, `runs/route-5.rst`), routed the design with 19 router violations in 1 h 43 min (1,202 in 3 h 30 min in `route-4`), after the station regions were sized to their registers. Its timing is worse than `route-4`'s: setup -386.1 ps at SS, hold -36.6 ps at SS and -59.8 ps at FF at the final stage. The ECO stage now stands in the make chain between routing and the final stage, but it has not yet run there. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
 
-![Final quad_agent, run route-4](doc/figures/layout.png)
+![Final quad_agent, run route-5](doc/figures/layout.png)
 
-The final database of run `route-4` (commit `70db624`), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the station registers of the bus plan along the west and east edges. The core is 283.88 x 142.56 um. Almost all of the router's 1,202 remaining violations lie in the south-west and north-west corners, beside port 3's and port 0's west pins.
+The final database of run `route-5` (commit `bccad69`, final stage run on the routed database without the ECO), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um. The router ended with 19 violations.
 
 ## Targets against results
 
@@ -34,15 +34,15 @@ The test command is `make test`. CI runs it through `.ci/run`. It runs:
 
 - `make lint`: Verilator lint of the RTL.
 - `make signoff-ci`: `signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage`.
-- `make ci-flow`: the flow through placement and timing repair (about 30 minutes on 8 threads), then the placement checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check, each of the two also run once on a bad input that must fail, `signoff run --early` on the placed database, and the placement report.
+- `make ci-flow`: the flow through global placement and legalization, without timing repair, then the placement checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check, each of the two also run once on a bad input that must fail, `signoff run --early` on the placed database, and the placement report.
 
 Other targets:
 
 - `make model`: the Murphi models of the ordering queue and the pipeline (needs the Debian package rumur). It runs outside CI.
 - `make bench`: the bench's ten runs in Verilator on the kit's cell models (two fail, see Open).
 - `make cases`: regenerates `tests/cases` from the Python reference model.
-- `make synth floorplan place cts route final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
-- `make eco`: the ECO stage on the routed database. It extracts the routed parasitics, repairs slew, setup and hold on them, legalizes only the new and resized cells, and routes again the nets that changed, in `build/flow/eco`. The final stage does not read its result yet (see Open).
+- `make synth floorplan legal-place place cts route eco final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
+- `make eco`: the ECO stage on the routed database. It extracts the routed parasitics, repairs slew, setup and hold on them, legalizes only the new and resized cells, and routes again the nets that changed, in `build/flow/eco`. `make final` reads its result.
 - `make views`: the hand-off views of the final database in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF, a Liberty timing view for each of the slow and fast corners (each written in a session of its own, without the SDC's driving cell), the pin order and the bus plan. `make signoff` builds them too.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
@@ -70,11 +70,11 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 Every failing sign-off item of `signoff-3`, and each own check that fails, has a row in `signoff/pending`.
 
-- Routing: detailed routing of `route-4` ended its 16th round with 1,202 violations (40 in `route-3`), so routing, LVS (73 shorts, VDD to VSS among them) and DRC (155 markers outside the classes that stock blocks break) fail. Almost all lie in the south-west and north-west corners beside port 3's and port 0's west pins, where cells fill 76% and 81% of the area. The clock-leaf copies and a larger hold repair added to those corners. They need lower placement density there.
-- Timing is not met: setup -230.5 ps at SS, hold -81.4 ps at SS and -92.5 ps at FF in func, -92.6 ps in shift. The registers below the clock gates are clocked up to 595 ps against about 430 for the ungated ones. The wide leaf nets below the gates are now split (57 clock pins over the 60 ps slew limit, 228 before), but inner nets of the gated trees still come out about 80 ps later once routed than estimated, and port skew reached 82 ps against 47.
-- The ECO stage (`make eco`) repairs on the extracted parasitics of the routed database. On `route-4` its repairs gave setup -65.0 ps (141 endpoints) and met hold with a 5 ps margin, on estimates for the 10,265 nets that it changed. Its detailed routing was stopped in its first round to free memory, so its routed result is unknown, and the final stage does not read it yet.
-- Electrical: slew up to 0.55 ns against 0.32 on about 1,100 to 1,200 pins, the scan enables first, and one output 3.8 fF over its capacitance limit.
-- The bus plan: 24 of its 100 items fail on the final database of `route-4`. The flow does not steer the segment nets to M4 and M6, so 11 segments have under 90% of their length there. The east header segments have hops of up to 219 um against 50, and their stations miss setup by up to 139 ps. The setup repair after the tree removes buffers (242 in `route-4`) after `repair_design` has spaced the repeaters, the likely cause of those hops; the ECO keeps every buffer. Every station position passes.
+- Routing: `route-5` ended with 19 router violations. In `route-4` the two west corners held 1,202 of them, because the station regions, which the legalizer keeps other cells out of, were three to four times larger than their registers and left 16 um of the west edge nearly empty.
+- Timing is not met. The tree on the `route-5` placement clocks ungated registers at a median of 463 ps and gated branches at means of 451 to 538 ps, with single registers up to 612 ps against a clock gate at 304 ps. Hold repair after the tree takes 7,560 buffers and 40 ps of setup. The widened west region moved the macro array east and cost the placement 56 ps of setup against the old region widths (`place-5b` in `runs/route-5.rst`), so the region sizing is to be revisited.
+- Repair on the global route's parasitics ran (setup -322.7 to -128.5 ps, hold met), but routing the whole design globally again gave the gain back (-333.1 ps). It needs an incremental route of the changed nets, or the repair must stay on the routed database.
+- The ECO stage (`make eco`) is in the chain, and `make final` reads its result. It has not yet run there. On `route-4` its repairs gave setup -65.0 ps and met hold before its routing, which was stopped.
+- Electrical: scan_en now has a planned tree from the north pin (1,091 BUFx4 leaves).
 - The floorplan check fails on the final database of `route-4`: the west region is at 60.3% cell density against 60%.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
