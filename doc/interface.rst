@@ -184,7 +184,7 @@ when all of these hold:
 
 Of those that may leave, the oldest leaves, at most one per cycle. Without
 contention a header valid at the west pins in cycle 0 is valid at the east pins
-in cycle 7.
+in cycle 7, a header latency of 7 cycles (section "Latency at the pins").
 
 P headers leave in the order they arrived. A Req, RwD or NP can pass an older
 redirected header of its own class that waits for a tracker entry or for the
@@ -221,7 +221,8 @@ never releases by count. A redirected read of 4 KB that is answered by several
 completions keeps its entry until the completion that carries the last bytes.
 
 A completion valid at the east pins in cycle 0 is valid at the west pins in
-cycle 5. Each pulse on ``west_cplN_credit`` is passed on to
+cycle 5, a completion latency of 5 cycles (section "Latency at the pins"). Each
+pulse on ``west_cplN_credit`` is passed on to
 ``east_cplN_credit``. A pulse that meets a drop credit in the same cycle waits
 and goes out in a later cycle, so none is lost.
 
@@ -280,6 +281,34 @@ waits, the port holds back the west credit returns. The sender then runs out
 of credits, the first cycle without a west header carries the access, and the
 held credits go back afterwards, one per bit per cycle. Every register access
 is acknowledged within 60 core cycles plus the crossings, under any traffic.
+
+Latency at the pins
+-------------------
+
+A latency is a count of rising edges of ``core_clk``. Edge 0 is the edge at
+which the agent samples the transfer at its input pin, the edge that ends
+cycle 0. Edge n ends cycle n. The count runs from edge 0, which is not counted,
+to the edge at which the receiver samples the transfer at the output pin,
+which is counted.
+
+========== ============================ ============================ ====== =====
+Latency    Taken at                     Leaves at                    Cycles Bound
+========== ============================ ============================ ====== =====
+header     ``west_hdrN_valid``, edge 0  ``east_hdrN_valid``, edge 7  7      9
+completion ``east_cplN_valid``, edge 0  ``west_cplN_valid``, edge 5  5      5
+========== ============================ ============================ ====== =====
+
+The header figure holds without contention. A header that waits in the
+ordering queue for a credit, a tracker entry or an older header leaves later.
+Completions never wait, so 5 cycles hold under any traffic.
+
+Bench run ``latency`` sends each class of header alone on every port, forwarded
+and redirected, with the responses to the redirected ones. It checks the edge
+at which each transfer is taken against the input pins, requires 7 cycles for
+every header and 5 for every completion, prints ``FIGURE header_latency`` and
+``FIGURE completion_latency`` and fails when either figure exceeds its bound.
+The plusargs ``+header_latency_bound`` and ``+completion_latency_bound`` lower
+a bound, and with 6 or 4 the run fails.
 
 Pipeline stages and collisions
 ------------------------------
@@ -373,6 +402,36 @@ core resets the core half of the register bridge and drops an access in flight
 there. After release ``reg_ack`` is 0, and an access can start in the first
 mgmt cycle after release. Table contents, port registers and decoders are not
 affected by a mgmt reset.
+
+Every bench run starts with both resets together, as at power-on. Each reset
+alone is covered as follows.
+
+============================ ============== =====================================
+Reset case                   Bench run      What the run does
+============================ ============== =====================================
+core alone                   ``core_reset`` three core resets with ``mgmt_rst_n``
+                                            high, a register read cut by the first
+core in mid-traffic          ``core_reset`` headers, completions and credits on
+                                            every port, through the synchronizer
+                                            and with it bypassed, and the state
+                                            after reset checked
+core, first cycle after      ``core_reset`` a crossbar credit in cycle 0 is taken
+                                            and one in the cycle before ignored,
+                                            and a register write that waits over
+                                            the reset lands from cycle 0 on
+mgmt alone                   ``mgmt_reset`` two mgmt resets with ``core_rst_n`` high
+mgmt in mid-traffic          ``mgmt_reset`` a table write and a rights read cut
+                                            under header traffic on every port
+mgmt, first cycle after      ``mgmt_reset`` a read raised in the first mgmt cycle
+                                            after the release, with ``reg_ack``
+                                            low there
+============================ ============== =====================================
+
+In ``make bench``, which runs Verilator on the kit's cell models, both runs
+fail. Verilator lets the second flop of each reset synchronizer take the first
+one's new value on the same edge, so the release comes a cycle early. Both runs
+pass in ``make bench-icarus``, the same bench in Icarus Verilog on the same
+models.
 
 Test pins
 ---------

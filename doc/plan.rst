@@ -512,8 +512,10 @@ Test             Covers
                  every configured register and row unchanged
 ``swap``         a decoder swap under traffic without a misrouted header,
                  and reads of the new settings before the commit
-``core_reset``   core reset alone in mid-traffic, two resets in a row, and a
-                 header and a completion in the first cycle after release
+``core_reset``   core reset alone in mid-traffic, three resets, a crossbar
+                 credit in the last reset cycle (ignored) and in the first
+                 cycle after release (taken), and a header and a completion
+                 in the first cycle the credits allow
 ``mgmt_reset``   mgmt reset alone during a table write, and an access in the
                  first cycle after release
 ================ ============================================================

@@ -27,13 +27,13 @@ package bench_pkg;
 
   typedef logic [REC_W-1:0] record_t;
 
-  typedef struct {
+  typedef struct packed {
     logic [CPL_W-1:0] data;
     longint           not_before;
     int               release_rule;  // -1 from the fields, else the case file's verdict
   } cpl_job_t;
 
-  typedef struct {
+  typedef struct packed {
     logic [CPL_W-1:0] data;
     longint           sent;
   } cpl_expect_t;

@@ -11,6 +11,9 @@ module quad_agent_tb;
   localparam int  COMPLETION_LATENCY = 5;
   localparam int  DROP_BURST = 16500;  // carries DROPPED past bit 14
   localparam int  QUEUE_ENTRIES = 16;
+  localparam int  ORDER_DEPTH = 64;
+  localparam int  CPL_JOBS = 32768;
+  localparam int  CPL_EXPECTS = 1024;
 
   // CLOCKS AND RESETS
   real  period_ns;
@@ -109,6 +112,7 @@ module quad_agent_tb;
   bit     reg_abort;
   longint reset_assert_cycle;
   longint reset_release_cycle;
+  longint first_input_edge;
 
   // CASES
   record_t     vectors [MAX_VECTORS];
@@ -117,16 +121,24 @@ module quad_agent_tb;
   int          config_count;
   logic [129:0] release_cases [64];
 
-  int pool_all            [PORTS][$];
-  int pool_forwarded      [PORTS][$];
-  int pool_forwarded_class[PORTS][4][$];
-  int pool_tracked        [PORTS][$];
-  int pool_tracked_class  [PORTS][4][$];
-  int pool_redirected_p   [PORTS][$];
-  int pool_collide        [PORTS][2];
+  // Pools, queues and lists are fixed arrays with counts, because Icarus
+  // takes no unpacked array of queues.
+  localparam int POOL_ALL = 0;
+  localparam int POOL_FORWARDED = 1;
+  localparam int POOL_FORWARDED_CLASS = 2;
+  localparam int POOL_TRACKED = 3;
+  localparam int POOL_TRACKED_CLASS = 4;
+  localparam int POOL_REDIRECTED_P = 5;
+  localparam int POOL_KINDS = 6;
+
+  int pool_item    [PORTS][POOL_KINDS][4][MAX_VECTORS];
+  int pool_size    [PORTS][POOL_KINDS][4];
+  int pool_collide [PORTS][2];
 
   // PORT CONTROLLER, HEADER SIDE
-  int     send_q       [PORTS][$];
+  int     send_item    [PORTS][MAX_VECTORS];
+  int     send_head    [PORTS];
+  int     send_count   [PORTS];
   bit     ded_held     [PORTS][4];
   int     shared_held  [PORTS];
   int     owed_ded     [PORTS][4];
@@ -144,9 +156,13 @@ module quad_agent_tb;
   logic [HDR_W-1:0] flight_header [PORTS][SLOTS];
   int               flight_entry  [PORTS][SLOTS];
   int               flight_latency[PORTS][SLOTS];
-  int               order         [PORTS][$];
+  int               order_item    [PORTS][ORDER_DEPTH];
+  int               order_count   [PORTS];
 
   // CROSSBAR, HEADER CREDITS
+  int     probe_class;           // class of the credits driven around cycle 0, or -1
+  longint probe_ignored_edge;
+  longint probe_taken_edge;
   int     xbar_given   [PORTS][4];  // granted and not yet used, counted when decided
   int     xbar_visible [PORTS][4];  // granted and not yet used, counted at the pins
   int     xbar_limit   [PORTS][4];
@@ -155,8 +171,12 @@ module quad_agent_tb;
   longint xbar_start   [PORTS];
 
   // COMPLETIONS
-  cpl_job_t    cpl_q      [PORTS][$];
-  cpl_expect_t cpl_expect [PORTS][$];
+  cpl_job_t    cpl_job          [PORTS][CPL_JOBS];
+  int          cpl_job_head     [PORTS];
+  int          cpl_job_count    [PORTS];
+  cpl_expect_t cpl_expect       [PORTS][CPL_EXPECTS];
+  int          cpl_expect_head  [PORTS];
+  int          cpl_expect_count [PORTS];
   int          cpl_credit [PORTS];
   bit          cpl_fill   [PORTS];
   int          pc_pending [PORTS];
@@ -179,6 +199,12 @@ module quad_agent_tb;
   bit          auto_cpl     [PORTS];
   logic [11:0] agent_id     [PORTS];
 
+  // SCENARIOS RUN PER PORT
+  // Icarus gives the concurrent calls of an automatic task one copy of each
+  // local array, so the forked scenarios keep their arrays here, per port.
+  int refill_pair [PORTS][2];
+  int queued_seq  [PORTS][QUEUE_ENTRIES];
+
   // DECODER SWAP
   longint commit_request [PORTS];
   longint commit_ack     [PORTS];
@@ -191,6 +217,13 @@ module quad_agent_tb;
   bit     measure_latency;
   int     header_latency_max;
   int     completion_latency_max;
+  int     header_latency_bound;
+  int     completion_latency_bound;
+  int     latency_sent        [PORTS];
+  int     latency_headers     [PORTS];
+  int     latency_completions [PORTS];
+  longint hdr_taken_edge      [PORTS];
+  longint cpl_taken_edge      [PORTS];
   longint window_start;
   longint window_end;
   int     window_headers     [PORTS];
@@ -244,7 +277,9 @@ module quad_agent_tb;
   endfunction
 
   function automatic bit vec_tracked(int index, bit alternative);
-    return vec_flags(index, alternative)[FLAG_REDIRECTED] && vec_class(index) != CLASS_P;
+    logic [3:0] flags;
+    flags = vec_flags(index, alternative);
+    return flags[FLAG_REDIRECTED] && vec_class(index) != CLASS_P;
   endfunction
 
   function automatic int append_vector(record_t word);
@@ -257,33 +292,43 @@ module quad_agent_tb;
     return vector_count - 1;
   endfunction
 
+  // POOLS OF CASE VECTORS
+  // Pools without a class keep their vectors under class 0.
+  function automatic void pool_add(int p, int pool, int cls, int index);
+    pool_item[p][pool][cls][pool_size[p][pool][cls]] = index;
+    pool_size[p][pool][cls]++;
+  endfunction
+
+  function automatic int pool_count(int p, int pool, int cls);
+    return pool_size[p][pool][cls];
+  endfunction
+
+  function automatic int pool_entry(int p, int pool, int cls, int position);
+    return pool_item[p][pool][cls][position];
+  endfunction
+
   function automatic void build_pools();
     for (int p = 0; p < PORTS; p++) begin
-      pool_all[p].delete();
-      pool_forwarded[p].delete();
-      pool_tracked[p].delete();
-      pool_redirected_p[p].delete();
       pool_collide[p][0] = -1;
       pool_collide[p][1] = -1;
-      for (int c = 0; c < 4; c++) begin
-        pool_forwarded_class[p][c].delete();
-        pool_tracked_class[p][c].delete();
-      end
+      for (int pool = 0; pool < POOL_KINDS; pool++)
+        for (int c = 0; c < 4; c++)
+          pool_size[p][pool][c] = 0;
     end
     for (int i = 0; i < vector_count; i++) begin
       int p;
       int c;
       p = vec_port(i);
       c = int'(vec_class(i));
-      pool_all[p].push_back(i);
+      pool_add(p, POOL_ALL, 0, i);
       if (!vec_redirected(i)) begin
-        pool_forwarded[p].push_back(i);
-        pool_forwarded_class[p][c].push_back(i);
+        pool_add(p, POOL_FORWARDED, 0, i);
+        pool_add(p, POOL_FORWARDED_CLASS, c, i);
       end else if (c == int'(CLASS_P)) begin
-        pool_redirected_p[p].push_back(i);
+        pool_add(p, POOL_REDIRECTED_P, 0, i);
       end else begin
-        pool_tracked[p].push_back(i);
-        pool_tracked_class[p][c].push_back(i);
+        pool_add(p, POOL_TRACKED, 0, i);
+        pool_add(p, POOL_TRACKED_CLASS, c, i);
       end
       if (vectors[i][REC_KIND +: 4] == 4'(KIND_COLLIDE_FORWARDED))
         pool_collide[p][0] = i;
@@ -294,42 +339,97 @@ module quad_agent_tb;
 
   function automatic int pick(int p, int pool, int cls);
     int size;
-    case (pool)
-      0: size = pool_all[p].size();
-      1: size = pool_forwarded[p].size();
-      2: size = pool_forwarded_class[p][cls].size();
-      3: size = pool_tracked[p].size();
-      4: size = pool_tracked_class[p][cls].size();
-      default: size = pool_redirected_p[p].size();
-    endcase
+    if (pool != POOL_FORWARDED_CLASS && pool != POOL_TRACKED_CLASS)
+      cls = 0;
+    size = pool_count(p, pool, cls);
     if (size == 0) begin
       fail($sformatf("port %0d: no case vector of kind %0d class %0d", p, pool, cls));
       return 0;
     end
-    case (pool)
-      0: return pool_all[p][$urandom_range(size - 1)];
-      1: return pool_forwarded[p][$urandom_range(size - 1)];
-      2: return pool_forwarded_class[p][cls][$urandom_range(size - 1)];
-      3: return pool_tracked[p][$urandom_range(size - 1)];
-      4: return pool_tracked_class[p][cls][$urandom_range(size - 1)];
-      default: return pool_redirected_p[p][$urandom_range(size - 1)];
-    endcase
+    return pool_entry(p, pool, cls, $urandom_range(size - 1));
   endfunction
 
-  localparam int POOL_ALL = 0;
-  localparam int POOL_FORWARDED = 1;
-  localparam int POOL_FORWARDED_CLASS = 2;
-  localparam int POOL_TRACKED = 3;
-  localparam int POOL_TRACKED_CLASS = 4;
-  localparam int POOL_REDIRECTED_P = 5;
+  // HEADER QUEUE OF THE SENDER
+  function automatic void send_push(int p, int index);
+    if (send_count[p] >= MAX_VECTORS) begin
+      fail($sformatf("port %0d: send queue full", p));
+      return;
+    end
+    send_item[p][(send_head[p] + send_count[p]) % MAX_VECTORS] = index;
+    send_count[p]++;
+  endfunction
+
+  function automatic int send_front(int p);
+    return send_item[p][send_head[p]];
+  endfunction
+
+  function automatic void send_pop(int p);
+    send_head[p] = (send_head[p] + 1) % MAX_VECTORS;
+    send_count[p]--;
+  endfunction
+
+  // HEADERS IN FLIGHT, OLDEST FIRST
+  function automatic void order_push(int p, int seq);
+    if (order_count[p] >= ORDER_DEPTH) begin
+      fail($sformatf("port %0d: more than %0d headers in flight", p, ORDER_DEPTH));
+      return;
+    end
+    order_item[p][order_count[p]] = seq;
+    order_count[p]++;
+  endfunction
+
+  function automatic void order_remove(int p, int position);
+    for (int i = position; i + 1 < order_count[p]; i++)
+      order_item[p][i] = order_item[p][i + 1];
+    order_count[p]--;
+  endfunction
+
+  // COMPLETION QUEUES
+  function automatic void cpl_job_push(int p, cpl_job_t job);
+    if (cpl_job_count[p] >= CPL_JOBS) begin
+      fail($sformatf("port %0d: completion queue full", p));
+      return;
+    end
+    cpl_job[p][(cpl_job_head[p] + cpl_job_count[p]) % CPL_JOBS] = job;
+    cpl_job_count[p]++;
+  endfunction
+
+  function automatic cpl_job_t cpl_job_front(int p);
+    return cpl_job[p][cpl_job_head[p]];
+  endfunction
+
+  function automatic void cpl_job_pop(int p);
+    cpl_job_head[p] = (cpl_job_head[p] + 1) % CPL_JOBS;
+    cpl_job_count[p]--;
+  endfunction
+
+  function automatic void cpl_expect_push(int p, cpl_expect_t expected);
+    if (cpl_expect_count[p] >= CPL_EXPECTS) begin
+      fail($sformatf("port %0d: more than %0d completions expected", p, CPL_EXPECTS));
+      return;
+    end
+    cpl_expect[p][(cpl_expect_head[p] + cpl_expect_count[p]) % CPL_EXPECTS] = expected;
+    cpl_expect_count[p]++;
+  endfunction
+
+  function automatic cpl_expect_t cpl_expect_pop(int p);
+    cpl_expect_t expected;
+    expected = cpl_expect[p][cpl_expect_head[p]];
+    cpl_expect_head[p] = (cpl_expect_head[p] + 1) % CPL_EXPECTS;
+    cpl_expect_count[p]--;
+    return expected;
+  endfunction
 
   // PARTNER RESET
   function automatic void clear_partner_state();
     for (int p = 0; p < PORTS; p++) begin
-      send_q[p].delete();
-      order[p].delete();
-      cpl_q[p].delete();
-      cpl_expect[p].delete();
+      send_head[p] = 0;
+      send_count[p] = 0;
+      order_count[p] = 0;
+      cpl_job_head[p] = 0;
+      cpl_job_count[p] = 0;
+      cpl_expect_head[p] = 0;
+      cpl_expect_count[p] = 0;
       for (int s = 0; s < SLOTS; s++) begin
         flight_valid[p][s] = 1'b0;
         flight_seq[p][s] = -1;
@@ -360,7 +460,11 @@ module quad_agent_tb;
     end
   endfunction
 
+  // The release falls mid-cycle, so cycle 0 begins at the second rising edge
+  // after it and its inputs are sampled at the third. The bypass releases at
+  // once, and the first edge already samples.
   function automatic void start_partners();
+    first_input_edge = reset_release_cycle + (test_mode ? 1 : 3);
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < 4; c++)
         owed_ded[p][c] = 1;
@@ -417,13 +521,15 @@ module quad_agent_tb;
   endfunction
 
   // EAST HEADERS
+  // Icarus fails on a return or a break out of a loop body that declares
+  // variables, so loops that leave early declare theirs outside.
   function automatic bit older_blocked(int p, int position);
     int cls;
-    cls = int'(hdr_class(flight_header[p][order[p][position] % SLOTS]));
+    int slot;
+    int other;
+    cls = int'(hdr_class(flight_header[p][order_item[p][position] % SLOTS]));
     for (int j = 0; j < position; j++) begin
-      int slot;
-      int other;
-      slot = order[p][j] % SLOTS;
+      slot = order_item[p][j] % SLOTS;
       other = int'(hdr_class(flight_header[p][slot]));
       if (cls == int'(CLASS_NP) && other == int'(CLASS_P))
         return 1'b1;
@@ -435,25 +541,25 @@ module quad_agent_tb;
   endfunction
 
   function automatic void check_order(int p, int seq, int cls);
-    for (int i = 0; i < order[p].size(); i++) begin
-      int slot;
-      int other;
-      bit redirected;
-      if (order[p][i] == seq)
+    int slot;
+    int other;
+    bit redirected;
+    for (int i = 0; i < order_count[p]; i++) begin
+      if (order_item[p][i] == seq)
         break;
-      slot = order[p][i] % SLOTS;
+      slot = order_item[p][i] % SLOTS;
       other = int'(hdr_class(flight_header[p][slot]));
       redirected = vec_redirected(flight_vector[p][slot]);
       if (cls == int'(CLASS_NP) && other == int'(CLASS_P))
-        fail($sformatf("port %0d: NP header %0d passed the older P header %0d", p, seq, order[p][i]));
+        fail($sformatf("port %0d: NP header %0d passed the older P header %0d", p, seq, order_item[p][i]));
       else if ((cls == int'(CLASS_REQ) || cls == int'(CLASS_P)) && redirected
                && (other == int'(CLASS_RWD) || other == int'(CLASS_P)))
         fail($sformatf("port %0d: header %0d of class %0d passed the older redirected header %0d",
-                       p, seq, cls, order[p][i]));
+                       p, seq, cls, order_item[p][i]));
       else if (!vec_tracked(flight_vector[p][slot], 1'b0) && xbar_visible[p][other] >= 4
                && !older_blocked(p, i))
         fail($sformatf("port %0d: header %0d left before the older header %0d, which could leave",
-                       p, seq, order[p][i]));
+                       p, seq, order_item[p][i]));
     end
   endfunction
 
@@ -585,6 +691,7 @@ module quad_agent_tb;
     latency = int'(cycle - flight_sent[p][slot]);
     flight_latency[p][slot] = latency;
     if (measure_latency) begin
+      latency_headers[p]++;
       if (latency > header_latency_max)
         header_latency_max = latency;
       if (latency != HEADER_LATENCY)
@@ -594,9 +701,9 @@ module quad_agent_tb;
       window_headers[p]++;
 
     flight_valid[p][slot] = 1'b0;
-    for (int i = 0; i < order[p].size(); i++) begin
-      if (order[p][i] == seq) begin
-        order[p].delete(i);
+    for (int i = 0; i < order_count[p]; i++) begin
+      if (order_item[p][i] == seq) begin
+        order_remove(p, i);
         break;
       end
     end
@@ -611,16 +718,19 @@ module quad_agent_tb;
       fail($sformatf("port %0d: unknown valid or credit output", p));
 
     if (west_cpl_valid[p] === 1'b1) begin
-      if (cpl_expect[p].size() == 0) begin
+      if (cpl_expect_count[p] == 0) begin
         fail($sformatf("port %0d: unexpected west completion %h", p, west_cpl_data[p]));
       end else begin
-        expected = cpl_expect[p].pop_front();
+        expected = cpl_expect_pop(p);
         if (west_cpl_data[p] !== expected.data)
           fail($sformatf("port %0d: west completion differs\n  got      %h\n  expected %h", p,
                          west_cpl_data[p], expected.data));
         latency = int'(cycle - expected.sent);
-        if (latency > completion_latency_max)
-          completion_latency_max = latency;
+        if (measure_latency) begin
+          latency_completions[p]++;
+          if (latency > completion_latency_max)
+            completion_latency_max = latency;
+        end
         if (latency != COMPLETION_LATENCY)
           fail($sformatf("port %0d: completion latency %0d cycles", p, latency));
       end
@@ -663,7 +773,7 @@ module quad_agent_tb;
     end
 
     for (int c = 0; c < 4; c++)
-      if (east_hdr_credit[p][c] === 1'b1)
+      if (east_hdr_credit[p][c] === 1'b1 && cycle >= first_input_edge)
         xbar_visible[p][c]++;
   endfunction
 
@@ -675,12 +785,12 @@ module quad_agent_tb;
     logic shared;
 
     next_hdr_valid[p] = 1'b0;
-    if (refill_mode[p] != 0 && send_q[p].size() < 2)
-      send_q[p].push_back(pick(p, refill_mode[p] == 1 ? POOL_FORWARDED : POOL_ALL, 0));
-    if (send_q[p].size() == 0)
+    if (refill_mode[p] != 0 && send_count[p] < 2)
+      send_push(p, pick(p, refill_mode[p] == 1 ? POOL_FORWARDED : POOL_ALL, 0));
+    if (send_count[p] == 0)
       return;
 
-    index = send_q[p][0];
+    index = send_front(p);
     cls = int'(vec_class(index));
     if (ded_held[p][cls]) begin
       ded_held[p][cls] = 1'b0;
@@ -692,7 +802,7 @@ module quad_agent_tb;
       return;
     end
 
-    void'(send_q[p].pop_front());
+    send_pop(p);
     slot = next_seq[p] % SLOTS;
     if (flight_valid[p][slot])
       fail($sformatf("port %0d: header %0d still in flight after %0d more", p, flight_seq[p][slot], SLOTS));
@@ -700,9 +810,10 @@ module quad_agent_tb;
     flight_vector[p][slot] = index;
     flight_seq[p][slot] = next_seq[p];
     flight_sent[p][slot] = cycle + 1;
+    hdr_taken_edge[p] = cycle + 1;
     flight_entry[p][slot] = -1;
     flight_header[p][slot] = hdr_with_handle(vec_header(index), 16'(next_seq[p]), shared);
-    order[p].push_back(next_seq[p]);
+    order_push(p, next_seq[p]);
     if (first_send_cycle[p] < 0)
       first_send_cycle[p] = cycle + 1;
     next_hdr_valid[p] = 1'b1;
@@ -713,6 +824,8 @@ module quad_agent_tb;
   // CROSSBAR GRANTS HEADER CREDITS
   function automatic void xbar_step(int p);
     next_xbar_credit[p] = '0;
+    if (probe_class >= 0 && (cycle + 1 == probe_ignored_edge || cycle + 1 == probe_taken_edge))
+      next_xbar_credit[p][probe_class] = 1'b1;
     if (cycle < xbar_start[p])
       return;
     for (int c = 0; c < 4; c++) begin
@@ -742,7 +855,7 @@ module quad_agent_tb;
     job.data = data;
     job.not_before = not_before;
     job.release_rule = release_rule;
-    cpl_q[p].push_back(job);
+    cpl_job_push(p, job);
   endfunction
 
   // Splits go first, and the last completion releases the entry.
@@ -750,6 +863,7 @@ module quad_agent_tb;
     logic [CPL_W-1:0] data;
     int length;
     int laddr;
+    int room;
     if (tr_io[p][entry]) begin
       for (int i = 0; i < splits; i++) begin
         length = $urandom_range(64, 1);
@@ -764,8 +878,13 @@ module quad_agent_tb;
         0: data = cpl_make(agent_id[p], 16'($urandom), '0, 1'b1, 3'd0, 12'($urandom), 10'd0, 7'(laddr));
         1: data = cpl_make(agent_id[p], 16'($urandom), '0, 1'b1, 3'($urandom_range(7, 1)), 12'($urandom),
                            10'(length), 7'(laddr));
-        default: data = cpl_make(agent_id[p], 16'($urandom), '0, 1'b1, 3'd0,
-                                 12'(4 * length - (laddr % 4) - $urandom_range(3)), 10'(length), 7'(laddr));
+        // A byte count of 0 or above the room never releases, so the last
+        // completion keeps its count between 1 and the room.
+        default: begin
+          room = 4 * length - (laddr % 4);
+          data = cpl_make(agent_id[p], 16'($urandom), '0, 1'b1, 3'd0,
+                          12'(room - $urandom_range(room > 3 ? 3 : room - 1)), 10'(length), 7'(laddr));
+        end
       endcase
       push_cpl(p, cpl_with_lookup(data, agent_id[p], tr_gen[p][entry], 6'(entry)), not_before, -1);
     end else begin
@@ -780,6 +899,7 @@ module quad_agent_tb;
   function automatic void predict_cpl(int p, cpl_job_t job);
     cpl_expect_t expected;
     logic [CPL_W-1:0] data;
+    logic [CPL_W-1:0] rewritten;
     int  entry;
     bit  release_entry;
 
@@ -787,7 +907,7 @@ module quad_agent_tb;
     expected.data = data;
     expected.sent = cycle + 1;
     if (data[CPL_DEST_LO +: PBR_W] != agent_id[p] || data[CPL_TAG_LO + 7 +: 9] != 9'b0) begin
-      cpl_expect[p].push_back(expected);
+      cpl_expect_push(p, expected);
       return;
     end
 
@@ -797,10 +917,12 @@ module quad_agent_tb;
       return;
     end
 
-    expected.data[CPL_DEST_LO +: PBR_W] = tr_source[p][entry];
-    expected.data[CPL_REQID_LO +: REQID_W] = tr_requester[p][entry];
-    expected.data[CPL_TAG_LO +: TAG_W] = tr_tag[p][entry];
-    cpl_expect[p].push_back(expected);
+    rewritten = data;
+    rewritten[CPL_DEST_LO +: PBR_W] = tr_source[p][entry];
+    rewritten[CPL_REQID_LO +: REQID_W] = tr_requester[p][entry];
+    rewritten[CPL_TAG_LO +: TAG_W] = tr_tag[p][entry];
+    expected.data = rewritten;
+    cpl_expect_push(p, expected);
 
     if (tr_io[p][entry]) begin
       release_entry = io_release(data);
@@ -818,13 +940,17 @@ module quad_agent_tb;
   function automatic void cpl_step(int p);
     cpl_job_t job;
     next_cpl_valid[p] = 1'b0;
-    if (cpl_fill[p] && cpl_q[p].size() < 2)
+    if (cpl_fill[p] && cpl_job_count[p] < 2)
       push_cpl(p, ordinary_cpl(p), 0, -1);
-    if (cpl_credit[p] == 0 || cpl_q[p].size() == 0 || cpl_q[p][0].not_before > cycle)
+    if (cpl_credit[p] == 0 || cpl_job_count[p] == 0)
       return;
-    job = cpl_q[p].pop_front();
+    job = cpl_job_front(p);
+    if (job.not_before > cycle)
+      return;
+    cpl_job_pop(p);
     cpl_credit[p]--;
     predict_cpl(p, job);
+    cpl_taken_edge[p] = cycle + 1;
     if (first_cpl_send_cycle[p] < 0)
       first_cpl_send_cycle[p] = cycle + 1;
     next_cpl_valid[p] = 1'b1;
@@ -837,6 +963,26 @@ module quad_agent_tb;
       next_pc_credit[p] = 1'b1;
       pc_pending[p]--;
     end
+  endfunction
+
+  // TRANSFERS TAKEN AT THE INPUT PINS
+  // Latencies count from the rising edge at which the agent samples a header
+  // or a completion at its input pins, so that edge is checked against the
+  // pins here rather than taken from the driver's schedule.
+  function automatic void taken_check(int p);
+    logic [HDR_W-1:0] data;
+    int slot;
+    if ((west_hdr_valid[p] === 1'b1) != (hdr_taken_edge[p] == cycle))
+      fail($sformatf("port %0d: west_hdr_valid at the pins disagrees with the sender", p));
+    if (west_hdr_valid[p] === 1'b1) begin
+      data = west_hdr_data[p];
+      slot = int'(data[HDR_HANDLE_LO +: 16]) % SLOTS;
+      if (!flight_valid[p][slot] || flight_sent[p][slot] != cycle)
+        fail($sformatf("port %0d: header taken at the west pins in cycle %0d is counted from cycle %0d", p, cycle,
+                       flight_sent[p][slot]));
+    end
+    if ((east_cpl_valid[p] === 1'b1) != (cpl_taken_edge[p] == cycle))
+      fail($sformatf("port %0d: east_cpl_valid at the pins disagrees with the crossbar", p));
   endfunction
 
   // CYCLE ENGINE
@@ -852,6 +998,7 @@ module quad_agent_tb;
           next_cpl_valid[p] = 1'b0;
           next_pc_credit[p] = 1'b0;
         end else begin
+          taken_check(p);
           east_step(p);
           west_step(p);
           sender_step(p);
@@ -1040,29 +1187,29 @@ module quad_agent_tb;
   task automatic wait_departed(int p, int limit);
     int waited;
     waited = 0;
-    while ((send_q[p].size() != 0 || order[p].size() != 0) && waited < limit) begin
+    while ((send_count[p] != 0 || order_count[p] != 0) && waited < limit) begin
       @(negedge core_clk);
       waited++;
     end
     if (waited >= limit)
-      fail($sformatf("port %0d: %0d headers still waiting", p, send_q[p].size() + order[p].size()));
+      fail($sformatf("port %0d: %0d headers still waiting", p, send_count[p] + order_count[p]));
   endtask
 
   task automatic wait_completions(int p, int limit);
     int waited;
     waited = 0;
-    while ((cpl_q[p].size() != 0 || cpl_expect[p].size() != 0) && waited < limit) begin
+    while ((cpl_job_count[p] != 0 || cpl_expect_count[p] != 0) && waited < limit) begin
       @(negedge core_clk);
       waited++;
     end
     if (waited >= limit)
-      fail($sformatf("port %0d: %0d completions still waiting", p, cpl_q[p].size() + cpl_expect[p].size()));
+      fail($sformatf("port %0d: %0d completions still waiting", p, cpl_job_count[p] + cpl_expect_count[p]));
   endtask
 
   function automatic int push_header(int p, int index);
     int seq;
-    seq = next_seq[p] + send_q[p].size();
-    send_q[p].push_back(index);
+    seq = next_seq[p] + send_count[p];
+    send_push(p, index);
     return seq;
   endfunction
 
@@ -1108,14 +1255,14 @@ module quad_agent_tb;
       waited++;
       busy = 1'b0;
       for (int p = 0; p < PORTS; p++)
-        busy |= send_q[p].size() != 0 || order[p].size() != 0 || cpl_q[p].size() != 0
-                || cpl_expect[p].size() != 0 || pc_pending[p] != 0;
+        busy |= send_count[p] != 0 || order_count[p] != 0 || cpl_job_count[p] != 0
+                || cpl_expect_count[p] != 0 || pc_pending[p] != 0;
     end while (busy && waited < 5000);
     for (int p = 0; p < PORTS; p++) begin
-      if (send_q[p].size() != 0 || order[p].size() != 0)
-        fail($sformatf("port %0d: %0d headers never left east", p, send_q[p].size() + order[p].size()));
-      if (cpl_q[p].size() != 0 || cpl_expect[p].size() != 0)
-        fail($sformatf("port %0d: %0d completions never came out west", p, cpl_q[p].size() + cpl_expect[p].size()));
+      if (send_count[p] != 0 || order_count[p] != 0)
+        fail($sformatf("port %0d: %0d headers never left east", p, send_count[p] + order_count[p]));
+      if (cpl_job_count[p] != 0 || cpl_expect_count[p] != 0)
+        fail($sformatf("port %0d: %0d completions never came out west", p, cpl_job_count[p] + cpl_expect_count[p]));
     end
 
     wait_cycles(80);
@@ -1167,6 +1314,7 @@ module quad_agent_tb;
 
   // RUN: LATENCY
   task automatic send_alone(int p, int index);
+    latency_sent[p]++;
     void'(push_header(p, index));
     wait_departed(p, 200);
     wait_completions(p, 200);
@@ -1179,14 +1327,14 @@ module quad_agent_tb;
     for (int p = 0; p < PORTS; p++) begin
       auto_cpl[p] = 1'b1;
       for (int c = 0; c < 4; c++) begin
-        send_alone(p, pool_forwarded_class[p][c][0]);
-        if (pool_tracked_class[p][c].size() != 0)
-          send_alone(p, pool_tracked_class[p][c][0]);
+        send_alone(p, pool_entry(p, POOL_FORWARDED_CLASS, c, 0));
+        if (pool_count(p, POOL_TRACKED_CLASS, c) != 0)
+          send_alone(p, pool_entry(p, POOL_TRACKED_CLASS, c, 0));
       end
-      send_alone(p, pool_redirected_p[p][0]);
-      foreach (pool_forwarded[p][i]) begin
-        index = pool_forwarded[p][i];
-        if (vec_header(index)[HDR_IDROUTE] && vec_class(index) >= CLASS_P) begin
+      send_alone(p, pool_entry(p, POOL_REDIRECTED_P, 0, 0));
+      for (int i = 0; i < pool_count(p, POOL_FORWARDED, 0); i++) begin
+        index = pool_entry(p, POOL_FORWARDED, 0, i);
+        if (vectors[index][HDR_IDROUTE] && vec_class(index) >= CLASS_P) begin
           send_alone(p, index);
           break;
         end
@@ -1195,8 +1343,18 @@ module quad_agent_tb;
       wait_completions(p, 100);
     end
     measure_latency = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (latency_headers[p] == 0 || latency_headers[p] != latency_sent[p])
+        fail($sformatf("port %0d: %0d of %0d headers measured", p, latency_headers[p], latency_sent[p]));
+      if (latency_completions[p] == 0)
+        fail($sformatf("port %0d: no completion measured", p));
+    end
     $display("FIGURE header_latency %0d", header_latency_max);
     $display("FIGURE completion_latency %0d", completion_latency_max);
+    if (header_latency_max > header_latency_bound)
+      fail($sformatf("header latency %0d cycles, bound %0d", header_latency_max, header_latency_bound));
+    if (completion_latency_max > completion_latency_bound)
+      fail($sformatf("completion latency %0d cycles, bound %0d", completion_latency_max, completion_latency_bound));
     quiesce();
   endtask
 
@@ -1204,8 +1362,8 @@ module quad_agent_tb;
   task automatic send_every_vector();
     for (int p = 0; p < PORTS; p++) begin
       auto_cpl[p] = 1'b1;
-      foreach (pool_all[p][i])
-        send_q[p].push_back(pool_all[p][i]);
+      for (int i = 0; i < pool_count(p, POOL_ALL, 0); i++)
+        send_push(p, pool_entry(p, POOL_ALL, 0, i));
     end
     for (int p = 0; p < PORTS; p++)
       wait_departed(p, 4000);
@@ -1241,7 +1399,6 @@ module quad_agent_tb;
     int entry;
     int waiting;
     int posted;
-    int pair [2];
     logic [HDR_W-1:0] header;
     logic [CPL_W-1:0] data;
 
@@ -1364,15 +1521,15 @@ module quad_agent_tb;
       push_responses(p, e, 0, 0);
       wait_completions(p, 300);
       for (int i = 0; i < 2; i++)
-        pair[i] = push_header(p, pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP)));
+        refill_pair[p][i] = push_header(p, pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP)));
       wait_departed(p, 300);
       if (valid_entries(p) != TRACKER_ENTRIES)
         fail($sformatf("port %0d: %0d tracker entries taken after refilling entries %0d and %0d", p,
                        valid_entries(p), e - 1, e));
       for (int i = 0; i < 2; i++)
-        if (flight_latency[p][pair[i] % SLOTS] != HEADER_LATENCY)
-          fail($sformatf("port %0d: request %0d into a freed entry took %0d cycles", p, pair[i],
-                         flight_latency[p][pair[i] % SLOTS]));
+        if (flight_latency[p][refill_pair[p][i] % SLOTS] != HEADER_LATENCY)
+          fail($sformatf("port %0d: request %0d into a freed entry took %0d cycles", p, refill_pair[p][i],
+                         flight_latency[p][refill_pair[p][i] % SLOTS]));
     end
 
     for (int e = 0; e < 64; e++)
@@ -1412,19 +1569,21 @@ module quad_agent_tb;
     repeat (count + 1)
       void'(push_header(p, pick(p, POOL_FORWARDED_CLASS, cls)));
     waited = 0;
-    while ((send_q[p].size() != 0 || order[p].size() > 1) && waited < 300) begin
+    while ((send_count[p] != 0 || order_count[p] > 1) && waited < 300) begin
       wait_cycles(1);
       waited++;
     end
     wait_cycles(10);
-    if (order[p].size() != 1)
+    if (order_count[p] != 1)
       fail($sformatf("port %0d: %0d headers of class %0d wait with the crossbar credits used up, expected 1",
-                     p, order[p].size(), cls));
+                     p, order_count[p], cls));
   endtask
 
   task automatic expect_departed(int p, int seq, bit expected, string what);
-    if (departed(p, seq) != expected)
-      fail($sformatf("port %0d: %s %s", p, what, expected ? "did not leave" : "left"));
+    if (departed(p, seq) && !expected)
+      fail($sformatf("port %0d: %s left", p, what));
+    if (!departed(p, seq) && expected)
+      fail($sformatf("port %0d: %s did not leave", p, what));
   endtask
 
   // The crossbar withholds every class until the sender has spent all 16 west
@@ -1432,7 +1591,6 @@ module quad_agent_tb;
   // granted in the same cycle and each class gains a credit per cycle, so the
   // oldest header is always eligible and the queue must drain in age order.
   task automatic fill_queue(int p);
-    int queued [QUEUE_ENTRIES];
     int index;
     int cls;
     int oldest;
@@ -1455,19 +1613,19 @@ module quad_agent_tb;
     // one header per entry
     for (int i = 0; i < QUEUE_ENTRIES; i++) begin
       cls = i % 4;
-      if (pool_forwarded_class[p][cls].size() == 0) begin
+      if (pool_count(p, POOL_FORWARDED_CLASS, cls) == 0) begin
         fail($sformatf("port %0d: no forwarded vector of class %0d", p, cls));
         return;
       end
-      index = pool_forwarded_class[p][cls][(i / 4) % pool_forwarded_class[p][cls].size()];
-      queued[i] = push_header(p, index);
+      index = pool_entry(p, POOL_FORWARDED_CLASS, cls, (i / 4) % pool_count(p, POOL_FORWARDED_CLASS, cls));
+      queued_seq[p][i] = push_header(p, index);
     end
     wait_cycles(60);
-    if (send_q[p].size() != 0 || order[p].size() != QUEUE_ENTRIES || shared_held[p] != 0)
+    if (send_count[p] != 0 || order_count[p] != QUEUE_ENTRIES || shared_held[p] != 0)
       fail($sformatf("port %0d: %0d headers queued, %0d unsent and %0d shared credits held with the crossbar credits withheld",
-                     p, order[p].size(), send_q[p].size(), shared_held[p]));
+                     p, order_count[p], send_count[p], shared_held[p]));
     for (int i = 0; i < QUEUE_ENTRIES; i++)
-      expect_departed(p, queued[i], 1'b0, $sformatf("queued header %0d without a crossbar credit", queued[i]));
+      expect_departed(p, queued_seq[p][i], 1'b0, $sformatf("queued header %0d without a crossbar credit", queued_seq[p][i]));
 
     // drain in age order
     for (int c = 0; c < 4; c++)
@@ -1478,12 +1636,12 @@ module quad_agent_tb;
     while (oldest < QUEUE_ENTRIES && waited < 200) begin
       wait_cycles(1);
       waited++;
-      while (oldest < QUEUE_ENTRIES && departed(p, queued[oldest]))
+      while (oldest < QUEUE_ENTRIES && departed(p, queued_seq[p][oldest]))
         oldest++;
       for (int i = oldest + 1; i < QUEUE_ENTRIES && !reported; i++) begin
-        if (departed(p, queued[i])) begin
-          fail($sformatf("port %0d: queued header %0d left before the older header %0d", p, queued[i],
-                         queued[oldest]));
+        if (departed(p, queued_seq[p][i])) begin
+          fail($sformatf("port %0d: queued header %0d left before the older header %0d", p, queued_seq[p][i],
+                         queued_seq[p][oldest]));
           reported = 1'b1;
         end
       end
@@ -1569,7 +1727,8 @@ module quad_agent_tb;
   endtask
 
   // RUN: REGISTERS
-  logic [31:0] shadow [logic [15:0]];
+  logic [31:0] shadow         [65536];
+  bit          shadow_written [65536];
 
   task automatic check_write(logic [15:0] address, logic [31:0] data, logic [31:0] mask);
     reg_wr(address, data);
@@ -1579,11 +1738,12 @@ module quad_agent_tb;
   task automatic table_write(logic [15:0] address, logic [31:0] data);
     reg_wr(address, data);
     shadow[address] = data;
+    shadow_written[address] = 1'b1;
   endtask
 
   task automatic run_registers();
-    int rows_target[$];
-    int rows_wide[$];
+    int rows_target [9];
+    int rows_wide [10];
     logic [31:0] decoder_words [12];
     logic [31:0] data;
     logic [31:0] previous;
@@ -1614,8 +1774,10 @@ module quad_agent_tb;
       reg_expect(reg_address(p, SPACE_DECODER, 15 * 8), '0);
 
       // decoder indexes with a bit of [10:7] set select no decoder
-      for (int i = 0; i < 12; i++)
-        reg_rd(reg_address(p, SPACE_DECODER, 11'((i / 3) * 8 + i % 3)), decoder_words[i]);
+      for (int i = 0; i < 12; i++) begin
+        reg_rd(reg_address(p, SPACE_DECODER, 11'((i / 3) * 8 + i % 3)), data);
+        decoder_words[i] = data;
+      end
       for (int b = 7; b < 11; b++) begin
         for (int i = 0; i < 12; i++) begin
           address = reg_address(p, SPACE_DECODER, 11'((1 << b) | ((i / 3) * 8 + i % 3)));
@@ -1645,8 +1807,9 @@ module quad_agent_tb;
           table_write(reg_address(p, SPACE_RIGHTS, rows_wide[i] * 4 + w), $urandom);
       end
     end
-    foreach (shadow[a])
-      reg_expect(a, shadow[a]);
+    for (int a = 0; a < 65536; a++)
+      if (shadow_written[a])
+        reg_expect(16'(a), shadow[a]);
 
     // staging registers
     for (int p = 0; p < PORTS; p++) begin
@@ -1765,8 +1928,8 @@ module quad_agent_tb;
   function automatic int miss_vector(int p);
     record_t word;
     logic [HDR_W-1:0] data;
-    foreach (pool_forwarded_class[p][CLASS_P][i]) begin
-      word = vectors[pool_forwarded_class[p][CLASS_P][i]];
+    for (int i = 0; i < pool_count(p, POOL_FORWARDED_CLASS, int'(CLASS_P)); i++) begin
+      word = vectors[pool_entry(p, POOL_FORWARDED_CLASS, int'(CLASS_P), i)];
       if (!word[HDR_IDROUTE]) begin
         data = word[HDR_W-1:0];
         data[HDR_SRC_LO +: PBR_W] = '0;
@@ -1792,6 +1955,9 @@ module quad_agent_tb;
     logic [15:0] cut_address;
     logic [31:0] cut_data;
     bit  cut_done;
+    logic [15:0] probe_address;
+    logic [31:0] probe_data;
+    bit  probe_done;
 
     for (int p = 0; p < PORTS; p++)
       set_traffic(p, 2, 1'b1, 1'b1);
@@ -1832,7 +1998,7 @@ module quad_agent_tb;
     // reset in mid-traffic, with a header and a completion ready for the first allowed cycle
     assert_core_reset();
     for (int p = 0; p < PORTS; p++) begin
-      send_q[p].push_back(miss[p]);
+      send_push(p, miss[p]);
       push_cpl(p, ordinary_cpl(p), 0, -1);
     end
     wait_cycles(12);
@@ -1919,6 +2085,48 @@ module quad_agent_tb;
         fail($sformatf("port %0d: %0d shared credits after the bypassed reset", p, shared_held[p]));
     end
     load_config("base_config.hex", 1'b0);
+
+    // inputs around cycle 0
+    // A P credit in the last cycle of the reset must be ignored and one in
+    // cycle 0 taken, so of two P headers only the first can leave.
+    for (int p = 0; p < PORTS; p++)
+      xbar_hold[p][CLASS_P] = 1'b1;
+    probe_address = reg_address(2, SPACE_PORT, REG_HOST_ID);
+    probe_data = 32'($urandom_range(12'hFFF, 1));
+    probe_done = 1'b0;
+    assert_core_reset();
+    fork
+      begin
+        logic [31:0] ignored;
+        real spent;
+        reg_access(1'b1, probe_address, probe_data, ignored, spent);
+        probe_done = 1'b1;
+      end
+    join_none
+    wait_cycles(40);
+    if (reg_ack !== 1'b0 || probe_done)
+      fail("register write acknowledged while the core was in reset");
+    release_core_reset();
+    probe_class = int'(CLASS_P);
+    probe_ignored_edge = reset_release_cycle + 2;
+    probe_taken_edge = reset_release_cycle + 3;
+    wait (probe_done);
+    wait_cycles(20);
+    probe_class = -1;
+    reg_expect(probe_address, probe_data);
+    load_config("base_config.hex", 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = push_header(p, pick(p, POOL_FORWARDED_CLASS, int'(CLASS_P)));
+      passing[p] = push_header(p, pick(p, POOL_FORWARDED_CLASS, int'(CLASS_P)));
+    end
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_departed(p, held[p], 1'b1, "P header on the crossbar credit of cycle 0");
+      expect_departed(p, passing[p], 1'b0, "second P header with one crossbar credit");
+      xbar_hold[p][CLASS_P] = 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_departed(p, 300);
 
     for (int p = 0; p < PORTS; p++)
       set_traffic(p, 2, 1'b1, 1'b1);
@@ -2023,8 +2231,16 @@ module quad_agent_tb;
     measure_latency = 1'b0;
     header_latency_max = 0;
     completion_latency_max = 0;
+    // latency bounds
+    if (!$value$plusargs("header_latency_bound=%d", header_latency_bound))
+      header_latency_bound = 9;
+    if (!$value$plusargs("completion_latency_bound=%d", completion_latency_bound))
+      completion_latency_bound = 5;
     window_start = -1;
     window_end = -1;
+    probe_class = -1;
+    probe_ignored_edge = -1;
+    probe_taken_edge = -1;
     access_max_ns = 0.0;
     vector_count = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -2039,6 +2255,11 @@ module quad_agent_tb;
       routed_new[p] = 0;
       window_headers[p] = 0;
       window_completions[p] = 0;
+      latency_sent[p] = 0;
+      latency_headers[p] = 0;
+      latency_completions[p] = 0;
+      hdr_taken_edge[p] = -1;
+      cpl_taken_edge[p] = -1;
       for (int c = 0; c < 4; c++) begin
         xbar_limit[p][c] = XBAR_PLENTY;
         xbar_rate[p][c] = 100;
@@ -2047,12 +2268,11 @@ module quad_agent_tb;
     end
     zero_pins();
 
-    case (test_name)
-      "decode":  vector_file = "decode";
-      "rights":  vector_file = "rights";
-      "swap":    vector_file = "swap";
-      default:   vector_file = "base";
-    endcase
+    // Chosen by if, because Icarus takes no case on a string.
+    if (test_name == "decode" || test_name == "rights" || test_name == "swap")
+      vector_file = test_name;
+    else
+      vector_file = "base";
     config_file = {vector_file, "_config.hex"};
     read_vectors({vector_file, "_headers.hex"});
 
@@ -2078,19 +2298,26 @@ module quad_agent_tb;
     for (int p = 0; p < PORTS; p++)
       auto_cpl[p] = 1'b1;
 
-    case (test_name)
-      "workload":   run_workload();
-      "latency":    run_latency();
-      "decode":     run_directed();
-      "rights":     run_directed();
-      "tracker":    run_tracker();
-      "ordering":   run_ordering();
-      "registers":  run_registers();
-      "swap":       run_swap();
-      "core_reset": run_core_reset();
-      "mgmt_reset": run_mgmt_reset();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "workload")
+      run_workload();
+    else if (test_name == "latency")
+      run_latency();
+    else if (test_name == "decode" || test_name == "rights")
+      run_directed();
+    else if (test_name == "tracker")
+      run_tracker();
+    else if (test_name == "ordering")
+      run_ordering();
+    else if (test_name == "registers")
+      run_registers();
+    else if (test_name == "swap")
+      run_swap();
+    else if (test_name == "core_reset")
+      run_core_reset();
+    else if (test_name == "mgmt_reset")
+      run_mgmt_reset();
+    else
+      fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
 

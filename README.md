@@ -39,7 +39,7 @@ The test command is `make test`. CI runs it through `.ci/run`. It runs:
 Other targets:
 
 - `make model`: the Murphi models of the ordering queue and the pipeline (needs the Debian package rumur). It runs outside CI.
-- `make bench`: the bench's ten runs in Verilator on the kit's cell models (two fail, see Open).
+- `make bench`: the bench's ten runs in Verilator on the kit's cell models (two fail, see Open). `make bench-icarus` runs the reset runs, or those named in `RUNS`, in Icarus on the same models, and `make kit-model-case` shows the Verilator fault on a small case.
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan legal-place place cts route eco final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
 - `make eco`: the ECO stage on the routed database. It extracts the routed parasitics, repairs slew, setup and hold on them, legalizes only the new and resized cells, and routes again the nets that changed, in `build/flow/eco`. `make final` reads its result.
@@ -78,5 +78,5 @@ Every failing sign-off item of `signoff-3`, and each own check that fails, has a
 - The floorplan check fails on the final database of `route-4`: the west region is at 60.3% cell density against 60%.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
-- `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` (4 failures) and `mgmt_reset` (6), as it did before the new tests. The sign-off command's bench, on its own cell models, passes all 14 items. A probe with a plain model of the reset synchronizer's flop (DFFASRHQNx1) in place of the kit's made both runs pass, so the kit model under Verilator is the likely cause; it is not yet mended.
+- `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
 - The hand-off views of `make views` were written from the final database of `route-4` and read back only for spot checks (the fast view's clock-to-output of `east_hdr0_valid` is 286 ps against 484 ps in the slow view). No top-level run has read them.
