@@ -1,6 +1,7 @@
 # One corner a session: with both loaded, the fast view took the slow
 # corner's clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
 set ::env(SIGNOFF_MODE) func
 
 define_corners $corner
@@ -22,20 +23,168 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING VIEW
-write_timing_model -scene $corner -library_name quad_agent_$corner \
-  $::env(VIEW_DIR)/quad_agent_$corner.lib
+set nominal_lib $views/quad_agent_${corner}_nominal.lib
+write_timing_model -scene $corner -library_name quad_agent_$corner $nominal_lib
+
+# OCV AT THE PINS
+# write_timing_model drops the constraints' derates, about 27 ps of setup
+# and hold at SS, and writes one clock-to-output table, the latest. Each
+# port's arcs are shifted by what the derates change at that pin, and a
+# second view takes the earliest arrival for the top's hold analysis.
+proc pin_figures {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  set figures {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      foreach check {setup hold} side {max min} {
+        foreach rf {rise fall} {
+          dict set figures $name "$check $rf" [get_property $port slack_${side}_$rf]
+        }
+      }
+    } elseif {$direction eq "output"} {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach side {max min} {
+        foreach rf {rise fall} {
+          set path [sta::vertex_worst_arrival_path_rf $vertex $rf $side]
+          if {$path ne "NULL"} {
+            dict set figures $name "$side $rf" [sta::time_sta_ui [$path arrival]]
+          }
+        }
+      }
+    }
+  }
+  return $figures
+}
+
+proc finite {figures name key} {
+  if {![dict exists $figures $name $key]} {
+    return 0
+  }
+  set value [dict get $figures $name $key]
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+set derated [pin_figures]
+unset_timing_derate
+set nominal [pin_figures]
+
+# {pin {{class edge} offset}}, where class is setup, hold or delay.
+set latest {}
+set earliest {}
+dict for {name keys} $nominal {
+  foreach check {setup hold} {
+    foreach rf {rise fall} {
+      if {[finite $nominal $name "$check $rf"] && [finite $derated $name "$check $rf"]} {
+        set offset [expr {[dict get $nominal $name "$check $rf"] - [dict get $derated $name "$check $rf"]}]
+        dict set latest $name "$check $rf" $offset
+        dict set earliest $name "$check $rf" $offset
+      }
+    }
+  }
+  foreach rf {rise fall} {
+    if {[finite $nominal $name "max $rf"] && [finite $derated $name "max $rf"] && [finite $derated $name "min $rf"]} {
+      set table [dict get $nominal $name "max $rf"]
+      dict set latest $name "delay $rf" [expr {[dict get $derated $name "max $rf"] - $table}]
+      dict set earliest $name "delay $rf" [expr {[dict get $derated $name "min $rf"] - $table}]
+    }
+  }
+}
+
+proc write_shifted {source target library comment shifts} {
+  set in [open $source]
+  set out [open $target w]
+  set pin ""
+  set class ""
+  set edge ""
+  set shifted 0
+  while {[gets $in line] >= 0} {
+    # The tool writes the supplies as plain inputs.
+    if {[regexp {^(\s*)pin\("(VDD|VSS)"\) \{$} $line -> indent supply]} {
+      while {[gets $in line] >= 0 && $line ne "$indent\}"} {}
+      puts $out "${indent}pg_pin(\"$supply\") \{"
+      puts $out "$indent  pg_type : [expr {$supply eq "VDD" ? "primary_power" : "primary_ground"}];"
+      puts $out "$indent  voltage_name : \"$supply\";"
+      puts $out "$indent\}"
+      continue
+    } elseif {[regexp {^(\s*)nom_voltage\s*:\s*([0-9.]+);} $line -> indent volts]} {
+      append line "\n${indent}voltage_map (VDD, $volts);\n${indent}voltage_map (VSS, 0.0);"
+    } elseif {[regexp {^library \(} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^(\s*comment\s*:\s*)"} $line -> head]} {
+      set line "$head\"$comment\";"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set class ""
+      set edge ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set class ""
+      set edge ""
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+      switch -glob $type {
+        setup_* { set class setup }
+        hold_* { set class hold }
+        *_edge { set class delay }
+        default { set class "" }
+      }
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set edge ""
+    } elseif {[regexp {^\s*values\(} $line] && $class ne "" && $edge ne "" && [dict exists $shifts $pin "$class $edge"]} {
+      if {![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+        utl::error FLW 60 "Table of $pin $class $edge spans lines in $source"
+      }
+      set offset [dict get $shifts $pin "$class $edge"]
+      set numbers [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $offset}]}]
+      set line "$head[join $numbers ,]$tail"
+      incr shifted
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  utl::report "$target: $shifted tables shifted"
+}
+
+write_shifted $nominal_lib $views/quad_agent_$corner.lib quad_agent_$corner \
+  "quad_agent, corner $corner, latest clock to output; setup and hold with the block's OCV" $latest
+write_shifted $nominal_lib $views/quad_agent_${corner}_min.lib quad_agent_${corner}_min \
+  "quad_agent, corner $corner, earliest clock to output; setup and hold with the block's OCV" $earliest
+file delete $nominal_lib
 
 # The abstract and the pin order do not depend on the corner.
 if {$corner eq "slow"} {
   # ABSTRACT
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/quad_agent.lef
+  # The tool's cover blocks every layer the block uses, the implant layers
+  # among them, and only from its lowest shape up. It is written again as the
+  # whole outline on M1 to M7, which leaves M8 and M9 to the top's grid.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set lef $views/quad_agent.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set cover "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    append cover "    LAYER $layer ;\n      RECT $outline ;\n"
+  }
+  append cover "  END\nEND quad_agent\n"
+  if {![regsub {  OBS\n.*?\n  END\nEND quad_agent\n} $text $cover text]} {
+    utl::error FLW 61 "No obstruction section in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
 
   # PIN ORDER
   # Pins by edge, in order along it: north and south from west to east, west
   # and east from north to south. The supply pins are the grid's straps.
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
   set pins {}
   foreach bterm [$block getBTerms] {
     set bpin [lindex [$bterm getBPins] 0]
@@ -61,7 +210,7 @@ if {$corner eq "slow"} {
     lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  set pin_file [open $::env(VIEW_DIR)/pin_order.csv w]
+  set pin_file [open $views/pin_order.csv w]
   puts $pin_file "edge,position,pin,layer,x_um,y_um"
   foreach edge {north west east south supply} {
     set position 0
@@ -74,4 +223,4 @@ if {$corner eq "slow"} {
   close $pin_file
   utl::report "Pin order of [llength $pins] pins written"
 }
-utl::report "Views of corner $corner written to $::env(VIEW_DIR)"
+utl::report "Views of corner $corner written to $views"
