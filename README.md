@@ -20,11 +20,11 @@ The final database of run `route-5` (commit `bccad69`, final stage run on the ro
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
 | Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1` and `signoff-2`) | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -230.5 ps at SS (1,707 endpoints), hold -81.4 ps at SS and -92.5 ps at FF in func, -92.6 ps in shift | `signoff-3` (`route-4`) |
+| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -386.1 ps at SS (1,731 endpoints), hold -36.6 ps at SS and -59.8 ps at FF in func, -60.0 ps in shift | `signoff-4` (`route-5`, final stage without the ECO) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
-| SLVT share | at most 25% | 5.7% of 96,095 cells on the final database | `route-4` (`make check-floorplan`) |
-| Cell density per region | at most 60% | not met: west 60.3%, array 48.1%, east 54.3% on the final database | `route-4` (`make check-floorplan`) |
-| Static IR drop | 2% per rail | 1.42% VDD, 1.48% VSS | `signoff-3` (`route-4`) |
+| SLVT share | at most 25% | 9.1% of 100,084 cells on the final database | `route-5` (`make check-floorplan`) |
+| Cell density per region | at most 60% | not met: west 63.9%, array 48.8%, east 52.4% on the final database | `route-5` (`make check-floorplan`) |
+| Static IR drop | 2% per rail | 1.25% VDD, 1.24% VSS | `signoff-4` (`route-5`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
 
@@ -43,7 +43,7 @@ Other targets:
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan legal-place place cts route eco final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
 - `make eco`: the ECO stage on the routed database. It extracts the routed parasitics, repairs slew, setup and hold on them, legalizes only the new and resized cells, and routes again the nets that changed, in `build/flow/eco`. `make final` reads its result.
-- `make views`: the hand-off views of the final database in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF, a Liberty timing view for each of the slow and fast corners (each written in a session of its own, without the SDC's driving cell), the pin order and the bus plan. `make signoff` builds them too.
+- `make views`: the hand-off views of whatever final database is there, in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF (M1 to M7 blocked over the outline), a Liberty timing view and an earliest-arrival view for each of the slow and fast corners (each corner in a session of its own, without the SDC's driving cell, with the block's OCV), the pin order and the bus plan. `make views-check` reads them back in OpenROAD and OpenSTA and compares the models with the block's own timing; `make views-check-fail` sees it fail on a broken copy. `make signoff` builds the views too.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
 - `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers). `CHECK_DB=` names another database, such as the final one.
@@ -59,6 +59,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 - `doc/plan.rst`: the specification, with floorplan and clocking.
 - `doc/interface.rst`: ports, formats, registers and the outcome where requests meet.
+- `doc/integration.rst`: integration notes, the views and what they were checked against.
 - `doc/design_review.rst`: review findings and their fixes.
 - `doc/model.rst`: the protocol models and what they found.
 
@@ -70,7 +71,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 Every failing sign-off item of `signoff-3`, and each own check that fails, has a row in `signoff/pending`.
 
-- Routing: `route-5` ended with 19 router violations. In `route-4` the two west corners held 1,202 of them, because the station regions, which the legalizer keeps other cells out of, were three to four times larger than their registers and left 16 um of the west edge nearly empty.
+- Routing: `route-5` ended with 19 router violations (8 shorts, 5 of them traced by LVS), at the corners of the target-table column by the channels and between port 3's rights table and tracker; DRC passes on the windows it samples. In `route-4` the two west corners held 1,202 of them, because the station regions, which the legalizer keeps other cells out of, were three to four times larger than their registers and left 16 um of the west edge nearly empty.
 - Timing is not met. The tree on the `route-5` placement clocks ungated registers at a median of 463 ps and gated branches at means of 451 to 538 ps, with single registers up to 612 ps against a clock gate at 304 ps. Hold repair after the tree takes 7,560 buffers and 40 ps of setup. The widened west region moved the macro array east and cost the placement 56 ps of setup against the old region widths (`place-5b` in `runs/route-5.rst`), so the region sizing is to be revisited.
 - Repair on the global route's parasitics ran (setup -322.7 to -128.5 ps, hold met), but routing the whole design globally again gave the gain back (-333.1 ps). It needs an incremental route of the changed nets, or the repair must stay on the routed database.
 - The ECO stage (`make eco`) is in the chain, and `make final` reads its result. It has not yet run there. On `route-4` its repairs gave setup -65.0 ps and met hold before its routing, which was stopped.
@@ -79,4 +80,4 @@ Every failing sign-off item of `signoff-3`, and each own check that fails, has a
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
-- The hand-off views of `make views` were written from the final database of `route-4` and read back only for spot checks (the fast view's clock-to-output of `east_hdr0_valid` is 286 ps against 484 ps in the slow view). No top-level run has read them.
+- The hand-off views of `make views` come from the final database of `route-5` and `make views-check` reads each one back (`doc/integration.rst`). It fails on three inputs: the timing models of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]` are 232 to 425 ps optimistic in setup, because `write_timing_model` turns their max-delay bounds into setup arcs that count the clock insertion. Every other port group agrees with the block within 5 ps at SS and FF. No top-level run has read the views.
