@@ -137,6 +137,36 @@ The worst skew in the report runs from a register of port 3's ordering
 queue, clocked at 611.7 ps, to port 3's tracker state gate, clocked at
 304.2 ps. IR drop at the final stage was 1.37%.
 
+Sign-off run signoff-4
+----------------------
+
+``signoff run`` on the final database (``-j 12``, 41 minutes) gave SIGNOFF
+FAIL with 22 checks passed: drc and record failed, and routing, lvs, slack,
+clocks and electrical are open.
+
+============ =================================== ============================
+Check        ``signoff-3`` (route-4)             ``signoff-4`` (route-5)
+============ =================================== ============================
+routing      1,202 violations                    19 violations, 8 shorts
+lvs          73 shorts, VDD to VSS among them    5 shorts, one to VDD
+drc          155 markers in 11 rules             passes; its pending row is
+                                                 now stale and removed
+electrical   slew over on about 1,100 pins, up   slew over on 24 pins at SS,
+             to 0.55 ns                          up to 0.51 ns
+slack        setup -230.5 ps, hold -92.5 ps      setup -386.1 ps, hold
+                                                 -59.8 ps (FF)
+ir           1.42% VDD, 1.48% VSS                1.25% VDD, 1.24% VSS
+clocks       57 clock pins over 60 ps, up to     1 pin at 60.6 ps; port skew
+             150.9 ps; port skew 82.3 ps         66.6 ps (1,288 of 2,441
+                                                 over at SS)
+============ =================================== ============================
+
+The remaining routing violations lie at the corners of the target-table
+column where the north and south channels meet it (x 78 um, y 18 and 133)
+and in the 4 um gap between port 3's rights table and its tracker
+(x 200 to 205 um). The ``record`` check was not renewed with ``--record``,
+since this run does not come from ``make signoff``.
+
 Not run
 -------
 

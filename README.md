@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-5` (commit `bccad69`, `runs/route-5.rst`), routed the design with 19 router violations in 1 h 43 min (1,202 in 3 h 30 min in `route-4`), after the station regions were sized to their registers. Its timing is worse than `route-4`'s: setup -386.1 ps at SS, hold -36.6 ps at SS and -59.8 ps at FF at the final stage. The ECO stage now stands in the make chain between routing and the final stage, but it has not yet run there. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-5` (commit `bccad69`, `runs/route-5.rst`), routed the design with 19 router violations in 1 h 43 min (1,202 in 3 h 30 min in `route-4`), after the station regions were sized to their registers. Its timing is worse than `route-4`'s: setup -386.1 ps at SS, hold -36.6 ps at SS and -59.8 ps at FF at the final stage. Its sign-off run `signoff-4` gave SIGNOFF FAIL with 22 checks passed: drc (its pending row is stale, since DRC now passes) and record failed, and routing, LVS (5 shorts), slack, clocks and electrical are open. The ECO stage now stands in the make chain between routing and the final stage, but it has not yet run there. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
 
 ![Final quad_agent, run route-5](doc/figures/layout.png)
 
