@@ -42,8 +42,10 @@ test: lint signoff-ci ci-flow
 signoff: final
 	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan views CHECK_DB=$(FLOW_RESULTS)/6_final.odb
 
+# The run writes its figures to runs/signoff.csv, which is committed with the
+# run's record.
 signoff-run:
-	signoff run signoff/quad_agent.toml -j 14 --out build/signoff/quad_agent
+	signoff run signoff/quad_agent.toml -j 14 --record --out build/signoff/quad_agent
 
 clean:
 	rm -rf build/*

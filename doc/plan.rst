@@ -335,6 +335,21 @@ about 60 um west, 150 um for the macro array and 80 um east.
 - The register bridge, the reset synchronizers and the root of the
   configuration network sit at the north centre.
 
+The east region does not hold its units at this outline. At the legalized
+placement of route-6 the ordering queues hold 12,888 registers (4,691 um2),
+and with the tracker and completion registers the east units have 5,857 um2
+of registers alone, out of 14,005 um2 of cells. With their logic they need
+about 7,500 um2, or 73% of the 10,236 um2 that the east region offers beside
+the trackers. The placer keeps ports 1 and 2's queues in the east and moves
+those of ports 0 and 3 into the north and south channels, from x = 30 to
+210 um. It also puts most H4 registers of ports 0, 2 and 3 between x = 0 and
+120 um, beside the H3 registers, and not in the channels of the rights
+tables.
+The long header paths then cross the die up to three times in one cycle
+(see the run record route-6). Either the channels take the queues of the
+outer ports by plan, or the array is rearranged to widen the east region to
+about 94 um. That choice is still open.
+
 The macro array leaves about 29 um above and below it, which gives two bus
 channels of about 25 um after the edge rows. They carry the header and
 completion buses on M2, M4 and M6, and M6 also runs over the macros, where M1
@@ -363,6 +378,31 @@ target and bus data and for the wire to the rights table. The path is judged by
 its slack on the placed design, not by a distance, and every placement run
 record reports it. Figures that rest on the typical-only SRAM models are
 estimates.
+
+Clock tree and skew budget
+--------------------------
+
+Sign-off holds every register on a port path within 47.2 ps (5% of the
+period) of the mean clock arrival of all registers, at every corner. The port
+registers stand at the west and east edges, about 270 um apart, and the mean
+is set by the bulk of the registers in between, so the tree must deliver both
+edges within that window of the middle of the die. We budget it as follows:
+
+- At the tree stage, with estimated wires, the port registers of each edge lie
+  within 30 ps of the mean, and the 5th to 95th percentile of all core
+  registers spans at most 60 ps.
+- The remaining 17 ps are for the change from estimated to routed wires.
+  The routed arrival of each unit's registers must stay within 15 ps of its
+  estimate, which the upper tree nets meet only if they keep the wire rule
+  of double spacing that the estimate assumes.
+- A path from one edge to the other loses the whole difference of its two
+  ends, so the same budget also bounds the skew on the long header paths.
+
+In route-5 the estimated spread was 61 ps (451 to 512 ps at SS), and routed it
+was 156 ps (442 to 598 ps). The west units were clocked 50 to 65 ps later
+routed than estimated and the east units about 10 ps earlier, because the
+upper nets to the west had no wire rule (one 175 um net took 126 ps against an
+estimated 56 ps).
 
 Bus plan
 --------

@@ -50,14 +50,12 @@ lassign [master_size fakeram_256x128] rights_width rights_height
 lassign [master_size fakeregfile_64x64] tracker_width tracker_height
 
 # REGIONS
-# Each outer region is as wide as its cells need at 54% density, from the cell
-# area that it held on the final database of route-4: 5,055 um2 west and
-# 6,064 um2 east, where the east region also holds the trackers. At fixed
-# shares of the width the west region held 60.3% against 48.1% in the array.
-# The macro array takes the rest, vertically centred.
-set density 0.54
-set west_width [expr {5055.0 / $density / $core_height}]
-set east_width [expr {(6064.0 / $density + 4 * $tracker_width * $tracker_height) / $core_height}]
+# West region about a fifth of the core, east region a little over a
+# quarter, the macro array between them, vertically centred. Sized from each
+# region's measured cell area (route-5), the west region took more logic and
+# the moved array cost placement 56 ps of setup, so the shares stand.
+set west_width [expr {0.207 * $core_width}]
+set east_width [expr {0.276 * $core_width}]
 set array_left [expr {$core_left + $west_width}]
 set array_right [expr {$core_left + $core_width - $east_width}]
 set array_height [expr {4 * $target_height}]
@@ -68,7 +66,7 @@ set channel 10.0
 # Columns from west to east: targets, bus pairs, rights pair A and rights
 # pair B, with equal gaps that hold the stage registers between them.
 set columns_width [expr {$target_width + 2 * $bus_width + 4 * $rights_width + 2 * $channel}]
-set gap [expr {($array_right - $array_left - $columns_width) / 3.0}]
+set gap [expr {($array_right - $array_left - $columns_width) / 4.0}]
 if {$gap < 4.0} {
   utl::error FLW 22 [format "Macro array is %.1f um wide, too narrow for its columns" [expr {$array_right - $array_left}]]
 }
@@ -109,7 +107,7 @@ foreach {west_port east_port} {0 1 2 3} {
 # A column at the west side of the east region, one in each port band,
 # pins facing east toward the completion logic.
 set band_height [expr {$core_height / 4.0}]
-set x [expr {$array_right + 4.0}]
+set x [expr {$array_right + 2.0}]
 for {set port 0} {$port < 4} {incr port} {
   set band_top [expr {$core_bottom + $core_height - $port * $band_height}]
   set y [expr {$band_top - ($band_height + $tracker_height) / 2.0}]

@@ -28,28 +28,54 @@ proc global_route {args} {
 }
 
 # CLOCK WIRE RULES
-# The tree builder gives the top nets of every tree, the gated ones too, a
-# rule of double spacing: 435 nets. In route-1 the global router, left with
-# 15 overflowing gcells, then dropped that rule one net at a time, ten
-# rounds for each, and had not ended after 40 minutes. The rule stays on the
-# trees from the clock ports and is taken off the short nets below the clock
-# gates.
+# The tree builder gives a rule of double spacing to the root net of each
+# tree only. In route-5 the upper nets of the register tree then routed much
+# slower than estimated: clknet_1_0_0_core_clk (175 um on M4 to M7) took
+# 126 ps against 56, and the west units' registers were clocked 50 to 65 ps
+# later than at the tree stage while the east ones came 10 ps earlier. Every
+# net of the trees from the clock ports that drives no register gets the
+# root's rule. Below the clock gates the nets are short and the rule comes
+# off, since in route-1 the global router, left with 15 overflowing gcells,
+# dropped the rule from 435 nets one at a time and had not ended after 40
+# minutes.
 source $::env(FLOW_SCRIPTS)/net_walk.tcl
 set block [ord::get_db_block]
-set kept {}
+set upper {}
+set rule NULL
 foreach root [clock_root_nets] {
-  dict set kept [$root getName] 1
+  if {[$root getNonDefaultRule] ne "NULL"} {
+    set rule [$root getNonDefaultRule]
+  }
+  dict set upper [$root getName] $root
   foreach buffer [dict get [clock_tree $root] buffers] {
     foreach net [buffer_output $buffer] {
-      dict set kept [$net getName] 1
+      set drives_register 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          set drives_register 1
+          break
+        }
+      }
+      if {!$drives_register} {
+        dict set upper [$net getName] $net
+      }
     }
   }
 }
+if {$rule eq "NULL"} {
+  utl::error FLW 72 "No clock root net has a wire rule"
+}
+set given 0
 set dropped 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $kept [$net getName]]} {
+  if {[dict exists $upper [$net getName]]} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      incr given
+    }
+  } elseif {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr dropped
   }
 }
-utl::report "Clock wire rule taken off $dropped nets below the clock gates"
+utl::report "Clock wire rule [$rule getName] on [dict size $upper] upper tree nets ($given added), taken off $dropped nets below the clock gates"
