@@ -1,24 +1,32 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
-synth-1,1660c73,synthesis,,,,,,,,synth-1.rst
-place-1,1660c73,detailed placement,-390.2,-225011.7,3.6,not run,not run,14025,58.4,place-1.rst
-place-2,d447fa6 without the reset change,placement repair,-12.2,-240.0,11.1,not run,not run,14057,58.2,place-2.rst
-place-3,d447fa6,placement repair,-5.1,-47.4,8.5,not run,not run,14033,58.1,place-3.rst
-place-4,9873e75,placement repair,-5.1,-34.6,13.9,not run,not run,14150,58.2,place-4.rst
-cts-1,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-338.7,-30774.9,-68.0,not run,not run,,,cts-1.rst
-route-trial,d447fa6 without the reset change,global route,-65.6,,,0,not run,,,route-trial.rst
-cts-2,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-37.9,-1736.8,-50.4,not run,not run,,65,cts-2.rst
-cts-3,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-31.6,-186.8,-2.0,not run,not run,25984,64,cts-3.rst
-route-1,3306ae1 to 8328a26,global route (detailed route stopped),-201.1,-98827.6,-109.8,77,85668 after the first round,,,route-1.rst
-route-2,586d9f8,detailed route and final (signoff-1),-266.8,-173531.8,-129.7,77,1793 after 16 rounds,25984,64,route-2.rst
-cts-4,eb376d4,clock tree and global route,-181.4,-73094.9,-79.7,69,not run,25815,64,cts-4.rst
-cts-5,eb376d4 with clock wires at 28 ohm/um,clock tree and repair (stopped),-50.2,-1033.3,-30.0,not run,not run,,,cts-4.rst
-route-3,eb376d4 from a clean checkout,make signoff to GDS and sign-off (signoff-2),-263.8,-125377.8,-78.6,66,40 after 16 rounds,25815,64,route-3.rst
-cts-6a,b15b85d with a buffer stage under each group,clock tree (stopped in setup repair),,,,not run,not run,,,cts-6.rst
-cts-6,70db624,clock tree and global route,-178.2,-62351.6,-103.9,0,not run,26052,64,cts-6.rst
-cts-7,70db624 with every gated tree net split,clock tree and repair,-52.1,-741.3,-31.2,not run,not run,26019,64,cts-6.rst
-route-4,70db624,detailed route and final (signoff-3),-230.5,-110341.4,-92.5,0,1202 after 16 rounds,26052,64,route-4.rst
-place-5,398cf82,placement repair,-64.1,-20798.7,0.2,not run,not run,23641,58,route-5.rst
-place-5b,398cf82 with the region widths of route-4,placement repair,-8.3,-8.3,0.3,not run,not run,,,route-5.rst
-cts-8,398cf82 with three buffer sizes,clock tree and setup repair (stopped in hold repair),-97.0,-29758.5,,not run,not run,,,route-5.rst
-cts-8b,bccad69,clock tree and repair,-128.8,-41771.8,3.1,not run,not run,,,route-5.rst
-route-5,bccad69,detailed route and final stage (without the ECO),-386.1,-176994.6,-59.8,82,19 after 16 rounds,26387,65,route-5.rst
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,latency_spread_ps,router_rounds,record
+synth-1,1660c73,synthesis,,,,,,,,,,synth-1.rst
+place-1,1660c73,detailed placement,-390.2,-225011.7,3.6,not run,not run,14025,58.4,,,place-1.rst
+place-2,d447fa6 without the reset change,placement repair,-12.2,-240.0,11.1,not run,not run,14057,58.2,,,place-2.rst
+place-3,d447fa6,placement repair,-5.1,-47.4,8.5,not run,not run,14033,58.1,,,place-3.rst
+place-4,9873e75,placement repair,-5.1,-34.6,13.9,not run,not run,14150,58.2,,,place-4.rst
+cts-1,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-338.7,-30774.9,-68.0,not run,not run,,,,,cts-1.rst
+route-trial,d447fa6 without the reset change,global route,-65.6,,,0,not run,,,,,route-trial.rst
+cts-2,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-37.9,-1736.8,-50.4,not run,not run,,65,,,cts-2.rst
+cts-3,9873e75 with the clock-tree stage of the next commit,clock tree and repair,-31.6,-186.8,-2.0,not run,not run,25984,64,,,cts-3.rst
+route-1,3306ae1 to 8328a26,global route (detailed route stopped),-201.1,-98827.6,-109.8,77,85668 after the first round,,,,,route-1.rst
+route-2,586d9f8,detailed route and final (signoff-1),-266.8,-173531.8,-129.7,77,1793 after 16 rounds,25984,64,,16,route-2.rst
+cts-4,eb376d4,clock tree and global route,-181.4,-73094.9,-79.7,69,not run,25815,64,,,cts-4.rst
+cts-5,eb376d4 with clock wires at 28 ohm/um,clock tree and repair (stopped),-50.2,-1033.3,-30.0,not run,not run,,,,,cts-4.rst
+route-3,eb376d4 from a clean checkout,make signoff to GDS and sign-off (signoff-2),-263.8,-125377.8,-78.6,66,40 after 16 rounds,25815,64,,16,route-3.rst
+cts-6a,b15b85d with a buffer stage under each group,clock tree (stopped in setup repair),,,,not run,not run,,,,,cts-6.rst
+cts-6,70db624,clock tree and global route,-178.2,-62351.6,-103.9,0,not run,26052,64,,,cts-6.rst
+cts-7,70db624 with every gated tree net split,clock tree and repair,-52.1,-741.3,-31.2,not run,not run,26019,64,,,cts-6.rst
+route-4,70db624,detailed route and final (signoff-3),-230.5,-110341.4,-92.5,0,1202 after 16 rounds,26052,64,,16,route-4.rst
+place-5,398cf82,placement repair,-64.1,-20798.7,0.2,not run,not run,23641,58,,,route-5.rst
+place-5b,398cf82 with the region widths of route-4,placement repair,-8.3,-8.3,0.3,not run,not run,,,,,route-5.rst
+cts-8,398cf82 with three buffer sizes,clock tree and setup repair (stopped in hold repair),-97.0,-29758.5,,not run,not run,,,,,route-5.rst
+cts-8b,bccad69,clock tree and repair,-128.8,-41771.8,3.1,not run,not run,,,60.5,,route-5.rst
+route-5,bccad69,detailed route and final stage (without the ECO),-386.1,-176994.6,-59.8,82,19 after 16 rounds,26387,65,156.1,16,route-5.rst
+place-6d,a5e626f with a placement density of 0.70,placement repair,0.1,0.0,,not run,not run,,,,,route-6.rst
+place-6h,a5e626f with H4 station regions,placement repair,0.1,0.0,,not run,not run,,,,,route-6.rst
+cts-9h,a5e626f with H4 station regions,clock tree and repair,-76.0,-17423.4,-3.3,not run,not run,,,,,route-6.rst
+grt-6h,a5e626f with H4 station regions,global route,-214.0,-102058.6,-96.2,0,not run,,,,,route-6.rst
+cts-9,a5e626f,clock tree and repair,-94.9,-28638.1,3.5,not run,not run,,,45.9,,route-6.rst
+grt-6,a5e626f,global route,-223.5,-130538.4,-65.5,0,not run,,,,,route-6.rst
+route-6,a5e626f on the placement of place-5b,detailed route and final stage (ECO killed in its routing),-273.0,-200001.9,-59.9,0,28 after 16 rounds,26132,65,76.4,16,route-6.rst
+eco-6,a5e626f,ECO repairs on the routed database (routing killed),-125.1,-19886.2,5.0,26,not run,,,,,route-6.rst

@@ -2,11 +2,11 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-5` (commit `bccad69`, `runs/route-5.rst`), routed the design with 19 router violations in 1 h 43 min (1,202 in 3 h 30 min in `route-4`), after the station regions were sized to their registers. Its timing is worse than `route-4`'s: setup -386.1 ps at SS, hold -36.6 ps at SS and -59.8 ps at FF at the final stage. Its sign-off run `signoff-4` gave SIGNOFF FAIL with 22 checks passed: drc (its pending row is stale, since DRC now passes) and record failed, and routing, LVS (5 shorts), slack, clocks and electrical are open. The ECO stage now stands in the make chain between routing and the final stage, but it has not yet run there. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-6` (commit `a5e626f`, `runs/route-6.rst`), was a `make signoff` from the clock tree on, on the placement of `place-5b`. Global routing ended with no overflow, and detailed routing with 28 violations after 16 rounds. The ECO stage ran in the chain for the first time and took setup from -273.0 to -125.1 ps and met hold, but its detailed routing ran out of memory, so the final stage and the sign-off run `signoff-5` were run by hand on the routed database without the ECO: setup -273.0 ps at SS, hold -22.7 ps at SS and -59.9 ps at FF. Its sign-off run is recorded in `runs/route-6.rst`. The main cause of the setup misses is the floorplan: the east region cannot hold the ordering queues at this outline, so the outer ports' queues spread over the channels and the long header paths cross the die up to three times in a cycle. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
 
-![Final quad_agent, run route-5](doc/figures/layout.png)
+![Final quad_agent, run route-6](doc/figures/layout.png)
 
-The final database of run `route-5` (commit `bccad69`, final stage run on the routed database without the ECO), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um. The router ended with 19 violations.
+The final database of run `route-6` (commit `a5e626f`, final stage run on the routed database without the ECO), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um.
 
 ## Targets against results
 
@@ -22,8 +22,8 @@ The final database of run `route-5` (commit `bccad69`, final stage run on the ro
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
 | Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -386.1 ps at SS (1,731 endpoints), hold -36.6 ps at SS and -59.8 ps at FF in func, -60.0 ps in shift | `signoff-4` (`route-5`, final stage without the ECO) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
-| SLVT share | at most 25% | 9.1% of 100,084 cells on the final database | `route-5` (`make check-floorplan`) |
-| Cell density per region | at most 60% | not met: west 63.9%, array 48.8%, east 52.4% on the final database | `route-5` (`make check-floorplan`) |
+| SLVT share | at most 25% | 6.0% of 97,668 cells on the final database | `route-6` (`make check-floorplan`) |
+| Cell density per region | at most 60% | not met: west 61.8%, array 48.8%, east 53.1% on the final database | `route-6` (`make check-floorplan`) |
 | Static IR drop | 2% per rail | 1.25% VDD, 1.24% VSS | `signoff-4` (`route-5`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
@@ -69,15 +69,16 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-Every failing sign-off item of `signoff-3`, and each own check that fails, has a row in `signoff/pending`.
+Every failing sign-off item of `signoff-5`, and each own check that fails, has a row in `signoff/pending`.
 
-- Routing: `route-5` ended with 19 router violations (8 shorts, 5 of them traced by LVS), at the corners of the target-table column by the channels and between port 3's rights table and tracker; DRC passes on the windows it samples. In `route-4` the two west corners held 1,202 of them, because the station regions, which the legalizer keeps other cells out of, were three to four times larger than their registers and left 16 um of the west edge nearly empty.
-- Timing is not met. The tree on the `route-5` placement clocks ungated registers at a median of 463 ps and gated branches at means of 451 to 538 ps, with single registers up to 612 ps against a clock gate at 304 ps. Hold repair after the tree takes 7,560 buffers and 40 ps of setup. The widened west region moved the macro array east and cost the placement 56 ps of setup against the old region widths (`place-5b` in `runs/route-5.rst`), so the region sizing is to be revisited.
-- Repair on the global route's parasitics ran (setup -322.7 to -128.5 ps, hold met), but routing the whole design globally again gave the gain back (-333.1 ps). It needs an incremental route of the changed nets, or the repair must stay on the routed database.
-- The ECO stage (`make eco`) is in the chain, and `make final` reads its result. It has not yet run there. On `route-4` its repairs gave setup -65.0 ps and met hold before its routing, which was stopped.
-- Electrical: scan_en now has a planned tree from the north pin (1,091 BUFx4 leaves).
-- The floorplan check fails on the final database of `route-4`: the west region is at 60.3% cell density against 60%.
+- Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
+- Timing is not met: setup -273.0 ps at SS and hold -59.9 ps at FF on the routed database of `route-6`, -125.1 ps with hold met after the ECO's repairs, which could not be routed.
+- The ECO stage ran in the chain but its detailed routing grew to 47.4 GB and was killed. The repaired database must be routed in a process of its own.
+- Routing: `route-6` ended with 28 router violations after 16 rounds (19 in `route-5`), and each of the first four rounds took about half as long again.
+- Clocks: with the wire rule on every upper net of the register tree, the 5th to 95th percentile spread of the core registers' arrivals was 45.9 ps estimated and 76.4 ps routed (60.5 and 156.1 ps in `route-5`), still over the 60 ps of the skew budget.
+- The floorplan check fails on the final database of `route-6`: the west region is at 61.8% cell density against 60%.
+- The bus plan check fails 22 of 100 items on `route-6`: planned layers under 90% on ten segments, hops of up to 58.0 um on eight, and setup into the east header stations down to -210.1 ps.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
-- The hand-off views of `make views` come from the final database of `route-5` and `make views-check` reads each one back (`doc/integration.rst`). It fails on three inputs: the timing models of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]` are 232 to 425 ps optimistic in setup, because `write_timing_model` turns their max-delay bounds into setup arcs that count the clock insertion. Every other port group agrees with the block within 5 ps at SS and FF. No top-level run has read the views.
+- The hand-off views of `make views` come from the final database of `route-5` (not rebuilt on `route-6`) and `make views-check` reads each one back (`doc/integration.rst`). It fails on three inputs: the timing models of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]` are 232 to 425 ps optimistic in setup, because `write_timing_model` turns their max-delay bounds into setup arcs that count the clock insertion. Every other port group agrees with the block within 5 ps at SS and FF. No top-level run has read the views.
