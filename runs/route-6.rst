@@ -227,3 +227,43 @@ The project's own checks on this final database:
   planned layers (60 to 89%), and setup into the four east header stations is
   -136.1 to -210.1 ps, the paths of the east units described above. Every
   station position passes.
+
+Sign-off run signoff-5
+----------------------
+
+``signoff run`` on the final database without the ECO (``-j 14``, 36 min,
+not recorded) gave SIGNOFF FAIL with 22 checks passed: drc and record
+failed, and routing, lvs, slack, clocks and electrical are open.
+
+============ =================================== ==================================
+Check        ``signoff-4`` (route-5)             ``signoff-5`` (route-6)
+============ =================================== ==================================
+routing      19 violations, 8 shorts             28 violations, 7 shorts
+lvs          5 shorts                            6 shorts
+drc          passes                              4 markers of M4.AUX.3 at the
+                                                 bus-table column's north corner
+slack        setup -386.1 ps (SS) and -121.1 ps  setup -273.0 ps (SS), TT passes;
+             (TT), hold -59.8 ps (FF)            hold -59.9 ps (FF)
+clocks       slew: 1 pin at 60.6 ps; port skew   slew: 95 pins up to 180.6 ps at
+             66.6 ps against 47.2                TT; port skew passes
+electrical   slew over on 24 pins at SS          slew over on 94 pins at SS, one
+                                                 output at 30.1 fF
+ir           1.25% VDD                           passes
+============ =================================== ==================================
+
+Port skew passes at every corner for the first time, which is what the wire
+rule on the upper tree nets was for. The clock-pin slew misses are new and
+were not read in this session; the worst is a register under port 2's H4
+clock gate. The electrical misses are what the ECO's ``repair_design``
+fixes, and its result was not routed. ``record`` fails because this run's
+setup, hold and wire length differ from ``runs/signoff.csv`` by more than 2%;
+the run was made by hand, not by ``make signoff``, so it was not recorded.
+
+Not run
+-------
+
+- The ECO's detailed routing, and with it ``make final`` and the rest of
+  ``make signoff`` in the chain (see above).
+- ``make views``, ``make xcheck`` and ``make scan-sim`` on this final
+  database. The views of ``route-5`` stand.
+- The routed figures of the two placement trials beyond global route.

@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-6` (commit `a5e626f`, `runs/route-6.rst`), was a `make signoff` from the clock tree on, on the placement of `place-5b`. Global routing ended with no overflow, and detailed routing with 28 violations after 16 rounds. The ECO stage ran in the chain for the first time and took setup from -273.0 to -125.1 ps and met hold, but its detailed routing ran out of memory, so the final stage and the sign-off run `signoff-5` were run by hand on the routed database without the ECO: setup -273.0 ps at SS, hold -22.7 ps at SS and -59.9 ps at FF. Its sign-off run is recorded in `runs/route-6.rst`. The main cause of the setup misses is the floorplan: the east region cannot hold the ordering queues at this outline, so the outer ports' queues spread over the channels and the long header paths cross the die up to three times in a cycle. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-6` (commit `a5e626f`, `runs/route-6.rst`), was a `make signoff` from the clock tree on, on the placement of `place-5b`. Global routing ended with no overflow, and detailed routing with 28 violations after 16 rounds. The ECO stage ran in the chain for the first time and took setup from -273.0 to -125.1 ps and met hold, but its detailed routing ran out of memory, so the final stage and the sign-off run `signoff-5` were run by hand on the routed database without the ECO: setup -273.0 ps at SS, hold -22.7 ps at SS and -59.9 ps at FF. `signoff-5` gave SIGNOFF FAIL with 22 checks passed: drc (4 markers at a router violation) and record failed, and routing (28 violations), LVS (6 shorts), slack, clocks (clock-pin slew) and electrical are open. Port skew passes for the first time (27.5 ps against 47.2 ps). The main cause of the setup misses is the floorplan: the east region cannot hold the ordering queues at this outline, so the outer ports' queues spread over the channels and the long header paths cross the die up to three times in a cycle. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
 
 ![Final quad_agent, run route-6](doc/figures/layout.png)
 
@@ -20,11 +20,12 @@ The final database of run `route-6` (commit `a5e626f`, final stage run on the ro
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
 | Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1` and `signoff-2`) | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -386.1 ps at SS (1,731 endpoints), hold -36.6 ps at SS and -59.8 ps at FF in func, -60.0 ps in shift | `signoff-4` (`route-5`, final stage without the ECO) |
+| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -273.0 ps at SS (2,022 endpoints), hold -22.7 ps at SS and -59.9 ps at FF in func and shift | `signoff-5` (`route-6`, final stage without the ECO) |
+| Port skew at the port registers | within 47.2 ps of the mean | 27.5 ps | `signoff-5` (`route-6`) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
 | SLVT share | at most 25% | 6.0% of 97,668 cells on the final database | `route-6` (`make check-floorplan`) |
 | Cell density per region | at most 60% | not met: west 61.8%, array 48.8%, east 53.1% on the final database | `route-6` (`make check-floorplan`) |
-| Static IR drop | 2% per rail | 1.25% VDD, 1.24% VSS | `signoff-4` (`route-5`) |
+| Static IR drop | 2% per rail | 1.48% (10.3 mV) | `signoff-5` (`route-6`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
 
@@ -49,7 +50,7 @@ Other targets:
 - `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers). `CHECK_DB=` names another database, such as the final one.
 - `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
 - `make xcheck`, `make scan-sim`, `make bus-plan`: the project's own checks (four-state simulation after reset in Icarus, scan shift through every chain of the placed or final netlist, the routed database against the bus plan). Each has a `-fail` target that runs it on a broken input and passes only when the check reports that input.
-- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command, the own checks with the floorplan check on the final database, and `make views`. It runs outside CI. From a clean checkout it took 4 h 22 min in `route-3`, 2 h 11 min of it in detailed routing; detailed routing alone took 3 h 30 min in `route-4`.
+- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command, which writes its figures to `runs/signoff.csv`, the own checks with the floorplan check on the final database, and `make views`. It runs outside CI. From a clean checkout it took 4 h 22 min in `route-3`, 2 h 11 min of it in detailed routing; detailed routing alone took 3 h 30 min in `route-4`.
 
 ## Tools
 
@@ -71,6 +72,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 Every failing sign-off item of `signoff-5`, and each own check that fails, has a row in `signoff/pending`.
 
+- CI takes about 40 minutes against the aim of 20. A clean-clone run on `a5e626f` took 40 min while the ECO and the final stage of `route-6` ran beside it; it was not timed on an idle machine.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
 - Timing is not met: setup -273.0 ps at SS and hold -59.9 ps at FF on the routed database of `route-6`, -125.1 ps with hold met after the ECO's repairs, which could not be routed.
 - The ECO stage ran in the chain but its detailed routing grew to 47.4 GB and was killed. The repaired database must be routed in a process of its own.
