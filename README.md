@@ -72,7 +72,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 Every failing sign-off item of `signoff-5`, and each own check that fails, has a row in `signoff/pending`.
 
-- CI takes about 40 minutes against the aim of 20. A clean-clone run on `a5e626f` took 40 min while the ECO and the final stage of `route-6` ran beside it; it was not timed on an idle machine.
+- CI takes 33 min 20 s against the aim of 20, measured on a clean clone of `cd18af5` with nothing else running (40 min on `a5e626f` with the ECO and the final stage of `route-6` beside it). Global placement is the longest step.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
 - Timing is not met: setup -273.0 ps at SS and hold -59.9 ps at FF on the routed database of `route-6`, -125.1 ps with hold met after the ECO's repairs, which could not be routed.
 - The ECO stage ran in the chain but its detailed routing grew to 47.4 GB and was killed. The repaired database must be routed in a process of its own.
