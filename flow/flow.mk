@@ -136,9 +136,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/route.hash
 	cp $(ORFS_RESULTS)/5_2_route.odb $@
 
 # ECO
-# Timing and slew are repaired on the extracted parasitics of the routed
-# database, and the changed nets are routed again, in a work folder of its
-# own. Its result stands as the routed database of the final stage.
+# Setup is repaired on the extracted parasitics of the routed database, in a
+# work folder of its own, by threshold swaps that keep every wire as routed
+# (eco.tcl says why). Its result stands as the routed database of the final
+# stage.
 ECO_WORK = $(FLOW_BUILD)/eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/quad_agent/base
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.hash
@@ -146,7 +147,7 @@ $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.hash
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route.odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
-	$(ORFS_LATE) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco.tcl \
+	$(ORFS_LATE) WORK_HOME=$(ECO_WORK) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_3_eco run
 	cp $(ECO_RESULTS)/5_3_eco.odb $@
 

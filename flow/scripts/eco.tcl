@@ -1,108 +1,141 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+# The stage's loader is not used: it sets wire values for estimates, and
+# with them every net of a swapped cell was estimated again from placement in
+# place of its extracted parasitics (setup went from -273.0 to -976.6 ps
+# after 65 swaps on route-6). Loaded this way the nets keep them.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# ROUTED PARASITICS
-# Nets that the repairs change are estimated from placement, every other net
-# keeps its extracted parasitics. The incremental global route, which the
-# stock flow uses here, stopped setup repair on this design with GRT-0228
-# (an edge usage of 65535) in cts-4 and again on the route-4 global route.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# ECO ON THE ROUTED DATABASE
+# The ECO changes only the threshold voltage of cells on failing setup
+# paths, LVT to SLVT of the same cell. The two have the same footprint and
+# pins, so every wire stays as routed and nothing is routed again. The
+# routing of a repair that moved and added cells was tried twice: in
+# route-4 and in route-6 the detailed router, started on the routed database
+# with the changed nets taken up, passed 32 GB in its first round and was
+# stopped or killed, on 8 and on 4 threads alike (route-7). The resizer's
+# own swap (repair_timing -sequence vt_swap) stops with a segmentation
+# fault in the global router's callback on this database, so the swap is
+# made here.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
-
 # ASAP7 has one extraction model, so both corners read the same file.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_routed.spef
 }
+set_false_path -setup -from [get_ports scan_en]
 stage_report "ECO on the routed database" 0
 
-# The cells and connections as routed, to find what the repairs changed.
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set routed {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [[$inst getMaster] getName]
-}
-set routed_pins {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set routed_pins [$net getName] [net_pins $net]
+# The clock network keeps its cells, so that the tree's latencies stand, and
+# hold buffers and cells on paths with little hold slack at the fast corner
+# keep theirs, since a faster cell takes hold slack.
+set hold_guard 20.0
+set slvt_limit 0.20
+
+proc slvt_twin {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
+    return ""
   }
-}
-
-# REPAIR
-set_false_path -setup -from [get_ports scan_en]
-
-repair_design -slew_margin 10 -cap_margin 10
-# The repeaters that the bus plan spaces stay, so no buffer is removed.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
-
-# The platform bars the hold buffers, and the tree stage frees them for its
-# hold repair only, as here.
-set hold_buffers [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-unset_dont_use $hold_buffers
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose} message]} {
-  utl::warn FLW 81 "ECO hold repair stopped: $message"
-}
-set_dont_use $hold_buffers
-stage_report "ECO after repair" 0
-
-# LEGALIZATION
-# Only new and resized cells may move. Every other cell is locked around
-# the legalizer and placed again after it.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name] || [dict get $routed $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[regexp {^(HB|ICG)} $base]} {
+    return ""
   }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-utl::report "ECO: [llength $changed] new or resized cells"
 
-# ROUTING
-# The wires of every net whose pins changed, or that reaches a changed
-# cell, are taken up. The global route then runs afresh, and the detailed
-# router keeps the wires that are left.
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
-    dict set rerouted $name $net
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
+proc slvt_count {} {
+  set count 0
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAP* [$master getName]]} continue
+    incr total
+    if {[string match *_SL [$master getName]]} {
+      incr count
     }
   }
+  return [list $count $total]
 }
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::report "ECO: [dict size $rerouted] nets to route again"
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
-global_route -congestion_iterations 10 -allow_congestion -verbose
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The cells of the clock network: the buffers and clock gates from each
+# clock port down to the register clock pins, through the gates. A setup
+# path reaches its launch register through them, so they are skipped by name.
+source $::env(FLOW_SCRIPTS)/net_walk.tcl
+set ::clock_insts {}
+proc clock_network_visit {iterm} {
+  set inst [$iterm getInst]
+  set master_name [[$inst getMaster] getName]
+  if {[is_buffer $inst]} {
+    dict set ::clock_insts [$inst getName] 1
+    return [buffer_output $inst]
+  }
+  if {[string match ICG* $master_name]} {
+    dict set ::clock_insts [$inst getName] 1
+    set gated [[$inst findITerm GCLK] getNet]
+    return [expr {$gated eq "NULL" ? {} : [list $gated]}]
+  }
+  return {}
+}
+foreach root [clock_root_nets] {
+  net_walk $root clock_network_visit
+}
+utl::report "ECO: [dict size $::clock_insts] cells in the clock network are kept"
+set swapped 0
+lassign [slvt_count] slvt total
+utl::report [format "ECO: %d of %d cells SLVT (%.1f%%) before" $slvt $total [expr {100.0 * $slvt / $total}]]
+for {set round 1} {$round <= 12} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+  set candidates {}
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set sta_inst [$pin instance]
+      if {$sta_inst eq "" || $sta_inst eq [sta::top_instance]} continue
+      set inst [sta::sta_to_db_inst $sta_inst]
+      set inst_name [$inst getName]
+      if {[dict exists $candidates $inst_name] || [dict exists $::clock_insts $inst_name]} continue
+      set twin [slvt_twin [[$inst getMaster] getName]]
+      if {$twin eq ""} continue
+      dict set candidates $inst_name [list $inst $twin $sta_inst]
+    }
+  }
+  # Hold slack is read for every candidate before the first swap of the
+  # round: read between swaps, it left the timer in a state where setup went
+  # from -273.0 to -976.6 ps after 65 swaps on route-6, and -245 ps without
+  # the reads. A round's swaps only speed cells up, so the guard holds.
+  set chosen {}
+  foreach {name entry} $candidates {
+    lassign $entry inst twin sta_inst
+    set hold_slack 1e30
+    foreach pin [get_pins -of_objects $sta_inst -filter "direction == output"] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $hold_slack} {
+        set hold_slack $slack
+      }
+    }
+    if {$hold_slack >= $hold_guard} {
+      lappend chosen $inst $twin
+    }
+  }
+  set made 0
+  foreach {inst twin} $chosen {
+    if {($slvt + 1) > $slvt_limit * $total} break
+    $inst swapMaster $twin
+    incr made
+    incr slvt
+  }
+  incr swapped $made
+  utl::report [format "ECO round %d: %d failing endpoints, %d cells to SLVT, setup WNS %.1f ps" \
+    $round [llength $paths] $made [expr {1e12 * [sta::worst_slack_cmd max]}]]
+  if {$made == 0} break
+}
+lassign [slvt_count] slvt total
+utl::report [format "ECO: %d cells to SLVT, %d of %d cells SLVT (%.1f%%) after" $swapped $slvt $total [expr {100.0 * $slvt / $total}]]
+stage_report "ECO after the threshold swap" 0
 
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
