@@ -348,7 +348,32 @@ tables.
 The long header paths then cross the die up to three times in one cycle
 (see the run record route-6). Either the channels take the queues of the
 outer ports by plan, or the array is rearranged to widen the east region to
-about 94 um. That choice is still open.
+about 94 um.
+
+The first way was tried with register regions for the queues of ports 0 and
+3 in the north and south channels (run record route-7). The placer could not
+spread 3,041 registers in a region of that size: with a region overlapping a
+tracker it diverged (GPL-0307), and with one clear of the macros it placed
+them, but the legalizer then failed on 778 cells, since only the registers
+belong to a region's group and the queue's own logic, which the placer had
+put beside them, may not stay inside it. A queue region needs its logic in the
+group as well, and the flat netlist names only the registers. What stands is
+a region of 4.5 x 20 um for each port's H4 registers in the channel of its
+rights pair. With them the queue of port 0 lies mostly between x = 50 and
+170 um (30 to 210 um in route-6) and that of port 3 reaches the east edge.
+With the three changes below, setup after the tree went from -94.9 ps in
+route-6 to -33.4 ps in route-7. The wider east region remains the way out
+if the routed design still misses setup.
+
+- The H4 registers of ports 0 and 1 stand in the channel of the first rights
+  pair, those of ports 2 and 3 in that of the second, each in its port's
+  half of the array height.
+- The target tables stand two rows (0.54 um) apart. Abutted, the pin at the
+  foot of each table lay against the table below, and the router left a
+  spacing violation at three of them (route-6).
+- Each clock gate keeps four sites free on either side. The sixteen entry
+  gates of a queue stacked in a few square microns, where half of the
+  router's violations of route-6 lay.
 
 The macro array leaves about 29 um above and below it, which gives two bus
 channels of about 25 um after the edge rows. They carry the header and

@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash $(FLOW_PROJECT)/flow/bus_plan.csv \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pins.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
 FLOORPLAN_SECTIONS = FLOORPLAN,ROUTING
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash \
-  $(addprefix $(FLOW_PROJECT)/flow/scripts/,post_global_place.tcl scan_stitch.tcl scan_enable_tree.tcl place_checks.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,post_global_place.tcl pre_detail_place.tcl scan_stitch.tcl scan_enable_tree.tcl place_checks.tcl)
 PLACE_SECTIONS = PLACEMENT,REPAIR
 CTS_INPUTS = $(FLOW_BUILD)/place.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_cts.tcl post_cts.tcl net_walk.tcl scan_reorder.tcl stage_report.tcl)

@@ -58,7 +58,11 @@ set west_width [expr {0.207 * $core_width}]
 set east_width [expr {0.276 * $core_width}]
 set array_left [expr {$core_left + $west_width}]
 set array_right [expr {$core_left + $core_width - $east_width}]
-set array_height [expr {4 * $target_height}]
+# The target tables stand two rows apart: abutted, the pin at the foot of
+# each table lay against the obstruction of the table below, and the router
+# left an M4 spacing violation there at three of them (route-6).
+set target_gap [expr {2 * $row_height}]
+set array_height [expr {4 * $target_height + 3 * $target_gap}]
 set array_bottom [expr {$core_bottom + ($core_height - $array_height) / 2.0}]
 set array_top [expr {$array_bottom + $array_height}]
 set channel 10.0
@@ -77,7 +81,7 @@ utl::report [format "Regions: west %.1f um, array %.1f um with gaps of %.1f um, 
 # One column, port 0 at the top, pins facing west toward the decode logic.
 set x $array_left
 for {set port 0} {$port < 4} {incr port} {
-  set y [expr {$array_top - ($port + 1) * $target_height}]
+  set y [expr {$array_top - ($port + 1) * $target_height - $port * $target_gap}]
   place_at [dict get $targets $port] $x $y R0
 }
 
@@ -97,9 +101,12 @@ foreach {west_port east_port row} {0 1 0 2 3 1} {
 # holds the column selects and the write staging.
 set x [expr {$x + 2 * $bus_width + $gap}]
 set y [expr {$array_bottom + ($array_height - $rights_height) / 2.0}]
+set rights_channels {}
 foreach {west_port east_port} {0 1 2 3} {
   place_at [dict get $rights $west_port] $x $y MY
-  place_at [dict get $rights $east_port] [expr {$x + $rights_width + $channel}] $y R0
+  set east_left [expr {ceil(($x + $rights_width + $channel) / $site_width - 1e-6) * $site_width}]
+  place_at [dict get $rights $east_port] $east_left $y R0
+  lappend rights_channels [expr {$east_left - $channel / 2.0}]
   set x [expr {$x + 2 * $rights_width + $channel + $gap}]
 }
 
@@ -112,6 +119,37 @@ for {set port 0} {$port < 4} {incr port} {
   set band_top [expr {$core_bottom + $core_height - $port * $band_height}]
   set y [expr {$band_top - ($band_height + $tracker_height) / 2.0}]
   place_at [dict get $trackers $port] $x $y MY
+}
+
+# REGIONS
+# A region of the box given in um, snapped to whole sites and rows, whose
+# group takes the registers that match the pattern.
+proc register_region {name x_low y_low x_high y_high pattern} {
+  upvar core_left core_left core_bottom core_bottom core_width core_width site_width site_width \
+    row_height row_height dbu dbu block block
+  set x_low [expr {max($core_left, $x_low)}]
+  set x_high [expr {min($core_left + $core_width, $x_high)}]
+  set x_low [expr {$core_left + round(($x_low - $core_left) / $site_width) * $site_width}]
+  set x_high [expr {$core_left + round(($x_high - $core_left) / $site_width) * $site_width}]
+  set y_low [expr {$core_bottom + round(($y_low - $core_bottom) / $row_height) * $row_height}]
+  set y_high [expr {$core_bottom + round(($y_high - $core_bottom) / $row_height) * $row_height}]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 23 "Region $name matches no register ($pattern)"
+  }
+  utl::report [format "Region %s: %d registers in %.1f %.1f %.1f %.1f" $name $members $x_low $y_low $x_high $y_high]
 }
 
 # STATION REGISTERS
@@ -127,38 +165,28 @@ while {[gets $plan line] >= 0} {
   }
   if {[dict get $row station_cells] eq "-"} continue
 
-  set name [dict get $row bus]_[dict get $row station]
   set center_x [expr {$core_left + [dict get $row station_x] * $core_width}]
   set center_y [expr {$core_bottom + [dict get $row station_y] * $core_height}]
   set half_width [expr {[dict get $row region_width] / 2.0}]
   set half_height [expr {[dict get $row region_height] / 2.0}]
-  set x_low [expr {max($core_left, $center_x - $half_width)}]
-  set x_high [expr {min($core_left + $core_width, $center_x + $half_width)}]
-  set y_low [expr {$center_y - $half_height}]
-  set y_high [expr {$center_y + $half_height}]
-
-  # Region edges on whole sites and rows, so that the legalizer sees whole rows.
-  set x_low [expr {$core_left + round(($x_low - $core_left) / $site_width) * $site_width}]
-  set x_high [expr {$core_left + round(($x_high - $core_left) / $site_width) * $site_width}]
-  set y_low [expr {$core_bottom + round(($y_low - $core_bottom) / $row_height) * $row_height}]
-  set y_high [expr {$core_bottom + round(($y_high - $core_bottom) / $row_height) * $row_height}]
-
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
-    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  set pattern [dict get $row station_cells]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} {
-    utl::error FLW 23 "Station $name matches no register ($pattern)"
-  }
-  utl::report "Station $name: $members registers at [format {%.1f %.1f} $center_x $center_y]"
+  register_region [dict get $row bus]_[dict get $row station] \
+    [expr {$center_x - $half_width}] [expr {$center_y - $half_height}] \
+    [expr {$center_x + $half_width}] [expr {$center_y + $half_height}] [dict get $row station_cells]
 }
 close $plan
+
+# H4 REGISTERS
+# The registers at the end of the rights check stand in the channel of their
+# rights pair, in the port's half of it: ports 0 and 1 in the channel of the
+# first pair, 2 and 3 in the second. Left to the placer they sat beside the
+# H3 registers in the west, and the queues of the outer ports followed them
+# there (route-6), so the header crossed the die twice in two cycles. With
+# these regions the queues of ports 0 and 3 moved east in trial place-6h.
+set h4_height 20.0
+foreach port {0 1 2 3} center_y {0.721 0.567 0.420 0.272} {
+  set pair [expr {$port / 2}]
+  set center_x [lindex $rights_channels $pair]
+  set center_y [expr {$core_bottom + $center_y * $core_height}]
+  register_region h4_$port [expr {$center_x - 2.25}] [expr {$center_y - $h4_height / 2.0}] \
+    [expr {$center_x + 2.25}] [expr {$center_y + $h4_height / 2.0}] "^u_port$port\[./\]u_lookup\[./\]east_rewrite\[./\]enq_"
+}
