@@ -30,3 +30,11 @@ cts-9,a5e626f,clock tree and repair,-94.9,-28638.1,3.5,not run,not run,,,45.9,,r
 grt-6,a5e626f,global route,-223.5,-130538.4,-65.5,0,not run,,,,,route-6.rst
 route-6,a5e626f on the placement of place-5b,detailed route and final stage (ECO killed in its routing),-273.0,-200001.9,-59.9,0,28 after 16 rounds,26132,65,76.4,16,route-6.rst
 eco-6,a5e626f,ECO repairs on the routed database (routing killed),-125.1,-19886.2,5.0,26,not run,,,,,route-6.rst
+eco-7v,ad3b672 with the threshold-swap ECO of the next commit,ECO threshold swap on the routed database of route-6,-228.0,-69664.8,-59.9,not run,not run,,,,,route-7.rst
+place-7a,ad3b672 with queue regions for ports 0 and 3,global placement (diverged),,,,not run,not run,,,,,route-7.rst
+place-7b,ad3b672 with queue regions and a placer step of 1.0,global placement (stopped),,,,not run,not run,,,,,route-7.rst
+place-7c,ad3b672 with timing weights up to 4 on 20% of the nets,global placement (stopped),,,,not run,not run,,,,,route-7.rst
+place-7d,ad3b672 with H4 and queue regions clear of the macros,legalization (failed on 778 cells),,,,not run,not run,,,,,route-7.rst
+grt-7i,ad3b672 with a repair on the global route,hold repair on the global route (stopped),,,-6.3,not run,not run,,,,,route-7.rst
+cts-10,0d0b4c0,clock tree and repair,-33.4,-3436.0,9.5,not run,not run,,,83.1,,route-7.rst
+grt-7,0d0b4c0,global route (detailed route cut off by the machine's shutdown),-303.0,-85926.0,-106.2,0,not run,,,,,route-7.rst
