@@ -37,4 +37,4 @@ place-7c,ad3b672 with timing weights up to 4 on 20% of the nets,global placement
 place-7d,ad3b672 with H4 and queue regions clear of the macros,legalization (failed on 778 cells),,,,not run,not run,,,,,route-7.rst
 grt-7i,ad3b672 with a repair on the global route,hold repair on the global route (stopped),,,-6.3,not run,not run,,,,,route-7.rst
 cts-10,0d0b4c0,clock tree and repair,-33.4,-3436.0,9.5,not run,not run,,,83.1,,route-7.rst
-grt-7,0d0b4c0,global route (detailed route cut off by the machine's shutdown),-303.0,-85926.0,-106.2,0,not run,,,,,route-7.rst
+grt-7,0d0b4c0,global route (detailed route cut off by the machine's shutdown),-303.0,-85926.0,-106.2,,not run,,,,,route-7.rst
