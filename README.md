@@ -43,7 +43,7 @@ Other targets:
 - `make bench`: the bench's ten runs in Verilator on the kit's cell models (two fail, see Open). `make bench-icarus` runs the reset runs, or those named in `RUNS`, in Icarus on the same models, and `make kit-model-case` shows the Verilator fault on a small case.
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan legal-place place cts route eco final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
-- `make eco`: the ECO stage on the routed database. It extracts the routed parasitics, repairs slew, setup and hold on them, legalizes only the new and resized cells, and routes again the nets that changed, in `build/flow/eco`. `make final` reads its result.
+- `make eco`: the ECO stage on the routed database, in `build/flow/eco`. It extracts the routed parasitics and swaps LVT cells on failing setup paths to their SLVT twins, which have the same footprint and pins, so that no wire changes and nothing is routed again. It keeps the clock network's cells and any cell with under 20 ps of hold slack, and holds SLVT under 20% of the cells. It cannot repair hold or slew, which need new cells. `make final` reads its result.
 - `make views`: the hand-off views of whatever final database is there, in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF (M1 to M7 blocked over the outline), a Liberty timing view and an earliest-arrival view for each of the slow and fast corners (each corner in a session of its own, without the SDC's driving cell, with the block's OCV), the pin order and the bus plan. `make views-check` reads them back in OpenROAD and OpenSTA and compares the models with the block's own timing; `make views-check-fail` sees it fail on a broken copy. `make signoff` builds the views too.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
