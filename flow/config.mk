@@ -87,6 +87,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 # A few overflowing gcells are left to the detailed router rather than
 # spending half an hour of rounds on them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Layer assignment weighs wire resistance, so that long nets go up to M6
+# and M7. In grt-8 the worst path lost 300 ps against the tree's estimate,
+# nearly all on data wires that crossed the macro array low down or around
+# it; with this setting (grt-8r, same tree) setup at global route went from
+# -303.0 to -221.4 ps, hold at FF from -106.2 to -61.7 ps, and the overflow
+# from 11 to 1.
+export ENABLE_RESISTANCE_AWARE = 1
 # ASAP7 has no antenna diode (GRT-0246), and with the stock repair after
 # global routing skipped, its antenna step left the stage without routes
 # for the parasitics that follow (EST-0005, twice). It is left out here;
@@ -95,8 +102,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # In route-1 the repair after global routing ran for 71 minutes, inserted
 # 104 hold buffers, and the legalizer then failed on one flop (DPL-0036).
-# Global routing goes straight to the detailed router; timing is judged on
-# the routed database.
+# The stock repair is skipped; post_global_route.tcl repairs hold alone and
+# routes its buffers incrementally.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
