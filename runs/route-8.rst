@@ -1,0 +1,125 @@
+Route-8: the cause of the loss at global route
+==============================================
+
+Run ``route-8`` rebuilt commit ``0d0b4c0`` from synthesis on a new machine,
+since every result of ``route-7`` was lost with the old one, and then
+routed it with the global-route changes of commit ``3e9b9bb``. Figures are
+at SS in the functional mode unless a corner is named; hold is also given
+at FF. The trials ``grt-8``, ``grt-8r`` and ``grt-8c`` ran each in a work
+folder of its own on the tree database of this run.
+
+Synthesis to the tree
+---------------------
+
+Synthesis, floorplan, placement, placement repair and the tree took 54
+minutes on 8 threads. The tree's figures equal those of ``route-7`` to the
+tenth of a picosecond (setup -33.4 ps, TNS -3,436.3 ps; hold 9.5 ps at SS
+and -2.6 ps at FF), so the flow repeats exactly on a new machine.
+
+Where the 270 ps went
+---------------------
+
+``grt-8`` ran the global route of ``route-7`` again in one process with the
+tree's own estimate, and dumped both: every register's clock arrival and
+every failing endpoint with its capture clock and data arrival.
+
+================================== ================ ================
+Figure                             Tree estimate    Global route
+================================== ================ ================
+Setup WNS, SS                      -33.4 ps         -303.0 ps
+Setup TNS, SS                      -3,436 ps        -85,926 ps
+Failing setup endpoints, SS        301              1,763
+Hold WNS, SS and FF                9.5, -2.6 ps     -82.6, -106.2 ps
+Register clock arrival, median     417.9 ps         430.6 ps
+Register clock arrival, 5th to     83.1 ps          84.0 ps
+95th percentile spread
+================================== ================ ================
+
+The clock tree is not the cause: its arrivals moved by a median of 10.6 ps
+and its spread by under 1 ps. At the worst endpoint (port 0's east rewrite,
+``enq_dest[2]``) the capture clock came 13.0 ps later while the data
+arrived 298.7 ps later (1,296.6 against 1,595.3 ps). The loss is in the data
+wires. Along that path the loads at global route are two to three times the
+estimates: ``wire20795`` drove 4.9 fF estimated and 16.4 fF routed, and the
+last pin's slew went from 23.8 to 98.9 ps.
+
+The nets' guides show why. ``net20787`` joins two pins 24.8 um apart at
+y = 96 um, between the bus-table column and the first rights pair. Its
+global route climbed from y = 95.8 to 126.5 um into the north channel and
+came back, in 56 gcells that change layer between M2 and M5 every few
+microns. The macros block M1 to M4 over their whole outline, so a net that
+crosses the array has M5 to M7 only, and M6, the one horizontal layer
+there, also carries the supply straps and the header segments of the bus
+plan. Over the whole design the global route's wire came to 1,467,182 um
+against a legalized half-perimeter of 875,169 um (1.68 times). The H4
+regions, which stand in the channels between macros, put more of these
+crossings on the header paths, which is why ``route-7`` gained 61 ps at the
+tree and lost 80 ps more than ``route-6`` at global route.
+
+Two router settings were tried on the same tree:
+
+=============================== ============= ============= =============
+Figure                          ``grt-8``     ``grt-8r``    ``grt-8c``
+=============================== ============= ============= =============
+Settings                        as route-7    resistance-   as grt-8r,
+                                              aware layers  10% critical
+                                                            nets
+Setup WNS, SS                   -303.0 ps     -221.4 ps     -221.4 ps
+Setup TNS, SS                   -85,926 ps    -62,719 ps    -62,719 ps
+Failing setup endpoints         1,763         1,545         1,545
+Hold WNS, SS                    -82.6 ps      -33.8 ps      -33.8 ps
+Hold WNS, FF                    -106.2 ps     -61.7 ps      -61.7 ps
+Overflow                        11            1             1
+M5 use                          19.2%         14.8%         14.8%
+M6 use                          44.5%         47.6%         47.6%
+M7 use                          4.0%          12.9%         12.9%
+Global route wire               1,467,182 um  1,468,479 um  1,468,479 um
+=============================== ============= ============= =============
+
+Resistance-aware layer assignment puts long nets on M6 and M7 and took 82
+ps off the worst path. The share of critical nets changed nothing in the
+route or the figures, and was not kept.
+
+What stays at global route
+--------------------------
+
+The worst paths of ``grt-8r`` still run from port 0's H3 registers to its
+H4 registers, whose region stands in the channel of the first rights pair.
+Two of the path's nets run across the macro array between its pins
+(45.6 um at y = 47 um, x = 81.8 to 127.4 um, and 24.3 um at y = 49 um,
+x = 57.0 to 81.2 um), and single-drive
+cells (``OA211x2``, ``AND3x1``) drive 14 to 21 fF across them at 120 to
+153 ps of slew. Of the 1,545 failing endpoints, 793 are in the ordering
+queues, 450 in the trackers, 202 are H4 registers and 100 are elsewhere.
+
+The worst hold path at FF (-61.7 ps) is a shift path into port 3's access
+registers, ``target_staging[16]`` to ``access_space[2]``: the first net
+below the access clock gate drives 65.2 fF to 14 buffers, and one branch
+arrives 108.5 ps after it. Hold at FF fails on a few hundred endpoints
+(TNS -1,571 ps), which a hold repair after global routing can reach; the
+ECO, which only swaps thresholds, cannot.
+
+The global route of the run
+---------------------------
+
+The chain's global route, with the resistance-aware assignment and the new
+hold repair after it (``post_global_route.tcl``), repeated ``grt-8r`` to the
+tenth of a picosecond and then repaired hold:
+
+=================================== ==================== ====================
+Figure                              Before the repair    After the repair and
+                                                         the incremental route
+=================================== ==================== ====================
+Setup WNS, SS                       -221.4 ps            -221.4 ps
+Setup TNS, SS                       -62,719 ps           -64,072 ps
+Hold WNS, SS                        -33.8 ps             20.8 ps
+Hold WNS, FF                        -61.7 ps             5.0 ps
+Hold endpoints failing              254                  0
+=================================== ==================== ====================
+
+The repair inserted 282 hold buffers (0.1% of the area). Hold was met
+from its 100th iteration; from the 130th to the 250th it stayed at 2.6 ps
+on one macro input (port 1's tracker, ``wdata_in[15]``) and then reached
+the 5 ps margin before the cap of 300. The hook, with the repair, the
+legalizer and the incremental route, took 5 min 51 s without error. The global route took 4 min 47 s and ended with an overflow of 1
+(on M6).
