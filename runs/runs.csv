@@ -38,3 +38,6 @@ place-7d,ad3b672 with H4 and queue regions clear of the macros,legalization (fai
 grt-7i,ad3b672 with a repair on the global route,hold repair on the global route (stopped),,,-6.3,not run,not run,,,,,route-7.rst
 cts-10,0d0b4c0,clock tree and repair,-33.4,-3436.0,9.5,not run,not run,,,83.1,,route-7.rst
 grt-7,0d0b4c0,global route (detailed route cut off by the machine's shutdown),-303.0,-85926.0,-106.2,,not run,,,,,route-7.rst
+grt-8,0d0b4c0,global route of the route-7 tree again with both estimates dumped,-303.0,-85926.4,-106.2,11,not run,,,84.0,,route-8.rst
+grt-8r,0d0b4c0 with resistance-aware layer assignment,global route,-221.4,-62719.0,-61.7,1,not run,,,,,route-8.rst
+grt-8c,0d0b4c0 with resistance-aware layers and 10% critical nets,global route,-221.4,-62719.0,-61.7,1,not run,,,,,route-8.rst
