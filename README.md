@@ -74,8 +74,8 @@ Every failing sign-off item of `signoff-5`, and each own check that fails, has a
 
 - CI takes 33 min 20 s against the aim of 20, measured on a clean clone of `cd18af5` with nothing else running (40 min on `a5e626f` with the ECO and the final stage of `route-6` beside it). Global placement is the longest step.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
-- Timing is not met: setup -273.0 ps at SS and hold -59.9 ps at FF on the routed database of `route-6`, -125.1 ps with hold met after the ECO's repairs, which could not be routed.
-- The ECO stage ran in the chain but its detailed routing grew to 47.4 GB and was killed. The repaired database must be routed in a process of its own.
+- Timing is not met: setup -273.0 ps at SS and hold -59.9 ps at FF on the routed database of `route-6`. The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers (`route-8`).
+- The ECO stage can no longer route: its detailed routing of moved and added cells passed 32 GB in its first round on 8 and on 4 threads. It now swaps thresholds only (`runs/route-7.rst`), which took route-6's routed setup from -273.0 to -228.0 ps in a trial; hold must be met before detailed routing.
 - Routing: `route-6` ended with 28 router violations after 16 rounds (19 in `route-5`), and each of the first four rounds took about half as long again.
 - Clocks: with the wire rule on every upper net of the register tree, the 5th to 95th percentile spread of the core registers' arrivals was 45.9 ps estimated and 76.4 ps routed (60.5 and 156.1 ps in `route-5`), still over the 60 ps of the skew budget.
 - The floorplan check fails on the final database of `route-6`: the west region is at 61.8% cell density against 60%.
