@@ -123,3 +123,29 @@ on one macro input (port 1's tracker, ``wdata_in[15]``) and then reached
 the 5 ps margin before the cap of 300. The hook, with the repair, the
 legalizer and the incremental route, took 5 min 51 s without error. The global route took 4 min 47 s and ended with an overflow of 1
 (on M6).
+
+The detailed route
+------------------
+
+Detailed routing ran on 10 threads from 04:25. Its violations after each
+round, and each round's time, were:
+
+===== ============ ========== ===== ============ ==========
+Round Violations   Time (min) Round Violations   Time (min)
+===== ============ ========== ===== ============ ==========
+0     72,950       27.6       8     1,859        9.1
+1     23,756       36.1       9     1,472        10.6
+2     22,100       30.0       10    1,038        13.3
+3     6,245        18.7       11    751          14.1
+4     4,022        9.7        12    532          12.0
+5     2,989        8.1        13    467          15.4
+6     2,434        7.8        14    369          13.1
+7     2,120        7.2
+===== ============ ========== ===== ============ ==========
+
+The router's memory peaked at 36.8 GB in its second round. From round 5 on
+the count fell by only 12 to 30% a round, against the 28 violations that
+``route-6`` ended with, and from round 10 the rounds grew longer again. The
+last round stood at 90% with 345 violations for over 15 minutes while the
+machine's load was one thread: one worker held the round up on a region
+that the others had finished.
