@@ -149,3 +149,30 @@ the count fell by only 12 to 30% a round, against the 28 violations that
 last round stood at 90% with 345 violations for over 15 minutes while the
 machine's load was one thread: one worker held the round up on a region
 that the others had finished.
+
+The last round ended after 24 min 49 s with 345 violations, and the stage
+after 4 h 24 min (15,832 s) at a peak of 39.9 GB. The routed wire came to
+1,273,275 um with 1,502,295 vias.
+
+Where the violations are
+------------------------
+
+331 of the 345 violations lie in one patch of the north channel, x = 116
+to 138 um and y = 116 to 131 um, just above the first rights pair and the
+mouth of its channel, where the H4 region of port 0 ends (y = 115 um). By
+kind: 146 end-of-line keep-outs, 68 metal spacings, 58 shorts (31 items
+name VSS), 33 end-of-line spacings and 32 cut spacings, on M3 (122), M4
+(109) and M2 (71). The nets are port 0's queue and east-rewrite signals,
+port 1's completion data, scan enables and a leaf of the register tree.
+
+The cell density of the routed database there, in 5 um squares, is 70 to
+101% between y = 120 and 135 um and x = 105 and 140 um, while the placement
+density target is 62% and the array region as a whole stands at 39%. 808 of
+the cells in the window x = 105 to 145 um, y = 100 to 135 um belong to port
+0's ordering queue and 143 to its east rewrite. It is the floorplan fault
+already named in ``route-6``: the east region cannot hold the ordering
+queues, so port 0's queue fills the north channel beside its H4 region, and
+the region check, which averages over the whole array region, does not see
+it. With the macros blocking M1 to M4 on both sides, that patch is the only
+way out for the channel's nets, and the resistance-aware assignment, which
+sends long nets up through it, adds vias there.
