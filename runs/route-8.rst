@@ -174,5 +174,6 @@ already named in ``route-6``: the east region cannot hold the ordering
 queues, so port 0's queue fills the north channel beside its H4 region, and
 the region check, which averages over the whole array region, does not see
 it. With the macros blocking M1 to M4 on both sides, that patch is the only
-way out for the channel's nets, and the resistance-aware assignment, which
-sends long nets up through it, adds vias there.
+way out for the channel's nets. Whether the resistance-aware assignment,
+which sends long nets up to M6 and M7, added vias there was not measured;
+it may be why this route converged so much more slowly than ``route-6``.
