@@ -177,3 +177,53 @@ it. With the macros blocking M1 to M4 on both sides, that patch is the only
 way out for the channel's nets. Whether the resistance-aware assignment,
 which sends long nets up to M6 and M7, added vias there was not measured;
 it may be why this route converged so much more slowly than ``route-6``.
+
+ECO and final stage
+-------------------
+
+The ECO stage extracted the routed parasitics and swapped thresholds
+(``eco.tcl``); the final stage then filled the rows and wrote the GDS.
+
+=================================== ============== ============== ==============
+Figure                              Global route,  Routed, before After the ECO
+                                    after the hold the ECO        (final stage)
+                                    repair
+=================================== ============== ============== ==============
+Setup WNS, SS                       -221.4 ps      -382.7 ps      -247.7 ps
+Setup TNS, SS                       -64,072 ps     -142,232 ps    -56,139 ps
+Hold WNS, SS                        20.8 ps        4.9 ps         4.9 ps
+Hold WNS, FF                        5.0 ps         -14.5 ps       -14.5 ps
+                                                   (TNS -72.6)    (16 endpoints)
+SLVT share of cells                                6.9%           13.6%
+=================================== ============== ============== ==============
+
+The swap ran eight rounds and moved 6,512 cells to SLVT, 5,628 of them in
+its first two; from the second round on the worst path did not move, since
+its cells were already swapped or kept. 776 endpoints still fail setup: 468
+in the ordering queues, 171 H4 registers, 98 in the trackers and 39
+elsewhere. The detailed route lost 161 ps against the global route on the
+worst path, where ``route-6`` lost 50, which fits the detours that the
+packed north channel forces; the paths were not read one by one.
+
+The register clock arrivals were dumped again on the routed parasitics:
+
+=================================== ============ ============ ============
+Register clock arrival              Tree         Global route Routed
+=================================== ============ ============ ============
+Median                              417.9 ps     430.6 ps     395.3 ps
+5th to 95th percentile spread       83.1 ps      84.0 ps      83.5 ps
+Latest register                     498.4 ps     623.7 ps     557.7 ps
+=================================== ============ ============ ============
+
+The spread stands at 83 ps through every stage, against the 60 ps of the
+skew budget; the estimate of the tree holds for the routed clock.
+
+The project's checks on the final database:
+
+- ``make check-floorplan`` passes every item for the first time on a final
+  database: west region 59.7%, array 48.5%, east 54.5%, SLVT 13.7% of
+  96,874 cells.
+- ``make bus-plan`` fails 15 of 100 items (22 in ``route-6``): the share on
+  the planned layers is 75 to 88% on six segments, hops of 50.1 to 58.9 um
+  exceed the 50 um spacing on five, and setup into the four east header
+  stations is -6.6 to -114.9 ps (-136.1 to -210.1 in ``route-6``).

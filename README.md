@@ -4,9 +4,9 @@ The port-quad access agent of a CXL switch. It takes request headers from four x
 
 **Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-6` (commit `a5e626f`, `runs/route-6.rst`), was a `make signoff` from the clock tree on, on the placement of `place-5b`. Global routing ended with no overflow, and detailed routing with 28 violations after 16 rounds. The ECO stage ran in the chain for the first time and took setup from -273.0 to -125.1 ps and met hold, but its detailed routing ran out of memory, so the final stage and the sign-off run `signoff-5` were run by hand on the routed database without the ECO: setup -273.0 ps at SS, hold -22.7 ps at SS and -59.9 ps at FF. `signoff-5` gave SIGNOFF FAIL with 22 checks passed: drc (4 markers at a router violation) and record failed, and routing (28 violations), LVS (6 shorts), slack, clocks (clock-pin slew) and electrical are open. Port skew passes for the first time (27.5 ps against 47.2 ps). The main cause of the setup misses is the floorplan: the east region cannot hold the ordering queues at this outline, so the outer ports' queues spread over the channels and the long header paths cross the die up to three times in a cycle. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
 
-![Final quad_agent, run route-6](doc/figures/layout.png)
+![Final quad_agent, run route-8](doc/figures/layout.png)
 
-The final database of run `route-6` (commit `a5e626f`, final stage run on the routed database without the ECO), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um.
+The final database of run `route-8` (commit `3e9b9bb`, ECO and final stage in the chain), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east, with the H4 station regions in the two channels between rights tables), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um.
 
 ## Targets against results
 
