@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-6` (commit `a5e626f`, `runs/route-6.rst`), was a `make signoff` from the clock tree on, on the placement of `place-5b`. Global routing ended with no overflow, and detailed routing with 28 violations after 16 rounds. The ECO stage ran in the chain for the first time and took setup from -273.0 to -125.1 ps and met hold, but its detailed routing ran out of memory, so the final stage and the sign-off run `signoff-5` were run by hand on the routed database without the ECO: setup -273.0 ps at SS, hold -22.7 ps at SS and -59.9 ps at FF. `signoff-5` gave SIGNOFF FAIL with 22 checks passed: drc (4 markers at a router violation) and record failed, and routing (28 violations), LVS (6 shorts), slack, clocks (clock-pin slew) and electrical are open. Port skew passes for the first time (27.5 ps against 47.2 ps). The main cause of the setup misses is the floorplan: the east region cannot hold the ordering queues at this outline, so the outer ports' queues spread over the channels and the long header paths cross the die up to three times in a cycle. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`).
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-8` (commit `3e9b9bb`, `runs/route-8.rst`), rebuilt the design from synthesis to GDS with the ECO in the chain, and `signoff-6` was run on its final database. Global routing used resistance-aware layers and a hold repair after it (setup -221.4 ps, hold met at FF). Detailed routing ended with 345 violations after 16 rounds, 331 of them in one patch of the north channel that port 0's ordering queue packs to 70-101% cell density. The ECO's threshold swap took routed setup from -382.7 to -247.7 ps at SS; hold is -14.5 ps at FF on 16 endpoints. The floorplan check passes on the final database for the first time; the bus plan fails 15 of 100 items. The main cause of the setup and routing misses is the floorplan: the east region cannot hold the ordering queues at this outline, so they spread over the channels beside the macro array, and the header paths cross it. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`); `route-8` ran its stages from synthesis in the same order.
 
 ![Final quad_agent, run route-8](doc/figures/layout.png)
 
@@ -20,11 +20,11 @@ The final database of run `route-8` (commit `3e9b9bb`, ECO and final stage in th
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
 | Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1` and `signoff-2`) | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -273.0 ps at SS (2,022 endpoints), hold -22.7 ps at SS and -59.9 ps at FF in func and shift | `signoff-5` (`route-6`, final stage without the ECO) |
+| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -247.7 ps at SS (776 endpoints), hold -6.4 ps at TT and -14.5 ps at FF in func (16 endpoints at FF), -14.6 ps at FF in shift | `signoff-6` (`route-8`) |
 | Port skew at the port registers | within 47.2 ps of the mean | 27.5 ps | `signoff-5` (`route-6`) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
-| SLVT share | at most 25% | 6.0% of 97,668 cells on the final database | `route-6` (`make check-floorplan`) |
-| Cell density per region | at most 60% | not met: west 61.8%, array 48.8%, east 53.1% on the final database | `route-6` (`make check-floorplan`) |
+| SLVT share | at most 25% | 13.7% of 96,874 cells on the final database | `route-8` (`make check-floorplan`) |
+| Cell density per region | at most 60% | met on average: west 59.7%, array 48.5%, east 54.5% on the final database; the north channel reaches 70-101% in 5 um squares | `route-8` (`make check-floorplan`) |
 | Static IR drop | 2% per rail | 1.48% (10.3 mV) | `signoff-5` (`route-6`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
@@ -74,12 +74,11 @@ Every failing sign-off item of `signoff-5`, and each own check that fails, has a
 
 - CI takes 33 min 20 s against the aim of 20, measured on a clean clone of `cd18af5` with nothing else running (40 min on `a5e626f` with the ECO and the final stage of `route-6` beside it). Global placement is the longest step.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
-- Timing is not met: setup -273.0 ps at SS and hold -59.9 ps at FF on the routed database of `route-6`. The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers (`route-8`).
+- Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6`). The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
 - The ECO stage can no longer route: its detailed routing of moved and added cells passed 32 GB in its first round on 8 and on 4 threads. It now swaps thresholds only (`runs/route-7.rst`), which took route-6's routed setup from -273.0 to -228.0 ps in a trial; hold must be met before detailed routing.
-- Routing: `route-6` ended with 28 router violations after 16 rounds (19 in `route-5`), and each of the first four rounds took about half as long again.
-- Clocks: with the wire rule on every upper net of the register tree, the 5th to 95th percentile spread of the core registers' arrivals was 45.9 ps estimated and 76.4 ps routed (60.5 and 156.1 ps in `route-5`), still over the 60 ps of the skew budget.
-- The floorplan check fails on the final database of `route-6`: the west region is at 61.8% cell density against 60%.
-- The bus plan check fails 22 of 100 items on `route-6`: planned layers under 90% on ten segments, hops of up to 58.0 um on eight, and setup into the east header stations down to -210.1 ps.
+- Routing: `route-8` ended with 345 router violations after 16 rounds (28 in `route-6`), 331 in the packed north-channel patch; its detailed route took 4 h 24 min at 39.9 GB.
+- Clocks: the 5th to 95th percentile spread of the register clock arrivals is 83.1 ps after the tree, 84.0 ps at global route and 83.5 ps routed in `route-8`, over the 60 ps of the skew budget; the estimate holds, the tree itself is what is too wide.
+- The bus plan check fails 15 of 100 items on `route-8` (22 on `route-6`): planned layers at 75 to 88% on six segments, hops of 50.1 to 58.9 um on five, and setup into the four east header stations of -6.6 to -114.9 ps.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
