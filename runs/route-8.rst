@@ -227,3 +227,38 @@ The project's checks on the final database:
   the planned layers is 75 to 88% on six segments, hops of 50.1 to 58.9 um
   exceed the 50 um spacing on five, and setup into the four east header
   stations is -6.6 to -114.9 ps (-136.1 to -210.1 in ``route-6``).
+
+Sign-off run signoff-6
+----------------------
+
+``make signoff-run`` on the final database of ``route-8`` (46 minutes, 14
+jobs) gave SIGNOFF FAIL with 22 checks passed; lvs failed and routing,
+drc, slack, clocks and electrical stay open:
+
+- slack: setup -247.7 ps at SS in func (776 of 47,942 endpoints); hold -6.4
+  ps at TT and -14.5 ps at FF in func (16 endpoints at FF) and -14.6 ps at
+  FF in shift (32 endpoints), the worst a scan path from port 3's
+  completion registers into its queue. Hold was -59.9 ps at FF in
+  ``signoff-5``: the repair after global routing holds.
+- clocks: clock-pin slew up to 94.8 ps at TT on 16 of 23,253 pins (95 pins
+  up to 180.6 ps in ``signoff-5``); port skew passes.
+- electrical: slew up to 0.79 ns at SS on 86 pins and one register output
+  at 55.9 fF against 46.08 fF.
+- routing: 29 of 32 items fail. Besides the router's 345 violations, the
+  rule check finds corner-spacing conflicts all over the die (12,391 on
+  M3, 7,175 on M4, 2,761 on M5, 1,853 on M2, 124 on M6, 40 on M7).
+- drc: the deck finds the same kind die-wide (24,676 of V1.M2.EN.2, 3,288 of
+  M3.S.6, 622 of M2.S.6, and others); ``signoff-5`` had 4 markers.
+- lvs: 36 shorts, and 21 wires, vias or pins of the database missing from
+  the GDS.
+
+The die-wide findings are new in this run and their cause was not read.
+Of the 30,193 V1 markers in the deck's report, 2,302 lie on the 6,512
+cells that the ECO swapped to SLVT (6% of the cells, 7.6% of the markers),
+so the swap is not their main cause. What else changed against
+``route-6`` is the resistance-aware global route, the hold repair with its
+incremental route, and the stage's own database passing through the ECO's
+process; each is a lead for the next run, none was tested.
+
+The project's xcheck and scan simulation pass on the final netlist (2,272
+cycles with no unknown output; 8 chains, 23,246 flops).

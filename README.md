@@ -21,11 +21,11 @@ The final database of run `route-8` (commit `3e9b9bb`, ECO and final stage in th
 | Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1` and `signoff-2`) | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
 | Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -247.7 ps at SS (776 endpoints), hold -6.4 ps at TT and -14.5 ps at FF in func (16 endpoints at FF), -14.6 ps at FF in shift | `signoff-6` (`route-8`) |
-| Port skew at the port registers | within 47.2 ps of the mean | 27.5 ps | `signoff-5` (`route-6`) |
+| Port skew at the port registers | within 47.2 ps of the mean | 27.5 ps in `signoff-5`; passes again in `signoff-6`, whose log gives no figure | `signoff-5` (`route-6`), `signoff-6` (`route-8`) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
 | SLVT share | at most 25% | 13.7% of 96,874 cells on the final database | `route-8` (`make check-floorplan`) |
 | Cell density per region | at most 60% | met on average: west 59.7%, array 48.5%, east 54.5% on the final database; the north channel reaches 70-101% in 5 um squares | `route-8` (`make check-floorplan`) |
-| Static IR drop | 2% per rail | 1.48% (10.3 mV) | `signoff-5` (`route-6`) |
+| Static IR drop | 2% per rail | 1.48% (10.3 mV) in `signoff-5`; passes again in `signoff-6`, whose log gives no figure | `signoff-5` (`route-6`), `signoff-6` (`route-8`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
 
