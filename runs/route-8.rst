@@ -239,7 +239,8 @@ drc, slack, clocks and electrical stay open:
   ps at TT and -14.5 ps at FF in func (16 endpoints at FF) and -14.6 ps at
   FF in shift (32 endpoints), the worst a scan path from port 3's
   completion registers into its queue. Hold was -59.9 ps at FF in
-  ``signoff-5``: the repair after global routing holds.
+  ``signoff-5``: most of the repair after global routing survives the
+  detailed route.
 - clocks: clock-pin slew up to 94.8 ps at TT on 16 of 23,253 pins (95 pins
   up to 180.6 ps in ``signoff-5``); port skew passes.
 - electrical: slew up to 0.79 ns at SS on 86 pins and one register output
