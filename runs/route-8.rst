@@ -143,7 +143,8 @@ Round Violations   Time (min) Round Violations   Time (min)
 7     2,120        7.2
 ===== ============ ========== ===== ============ ==========
 
-The router's memory peaked at 36.8 GB in its second round. From round 5 on
+The router's own memory figure reached 36.8 GB in its second round (the
+process peaked at 39.9 GB, below). From round 5 on
 the count fell by only 12 to 30% a round, against the 28 violations that
 ``route-6`` ended with, and from round 10 the rounds grew longer again. The
 last round stood at 90% with 345 violations for over 15 minutes while the
