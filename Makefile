@@ -20,7 +20,7 @@ lint:
 	  macros/*.sv $$(bash tb/kit_models.sh build/kit)
 
 signoff-ci:
-	signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff-ci
 
 signoff-early: legal-place
 	signoff run signoff/quad_agent.toml --early build/flow/results/3_5_place_dp.odb
@@ -30,10 +30,14 @@ signoff-early: legal-place
 # of the two also seen to fail on a bad input, the early sign-off run and the
 # placement report, all on the legalized database before timing repair.
 ci-flow: legal-place
-	$(MAKE) check-place check-place-fail check-floorplan check-floorplan-fail signoff-early place-report \
+	$(MAKE) -j1 check-place check-place-fail check-floorplan check-floorplan-fail signoff-early place-report \
 	  CHECK_DB=build/flow/results/3_5_place_dp.odb
 
-test: lint signoff-ci ci-flow
+# The sign-off checks run beside the flow, on the cores that its eight
+# threads leave.
+CI_SIGNOFF_CORES = 6
+test: lint
+	$(MAKE) -j2 signoff-ci ci-flow
 
 # FULL SIGN-OFF
 # The design rebuilt to GDS, the whole sign-off run, the project's own

@@ -7,7 +7,9 @@ OPENROAD     ?= openroad
 
 include $(FLOW_PROJECT)/flow/dont_use.mk
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The stages named on one command line must run in order, whatever -j the
+# caller gave.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
   PROJECT_DIR=$(FLOW_PROJECT) \
   WORK_HOME=$(FLOW_BUILD)/orfs \
@@ -43,7 +45,7 @@ CTS_SECTIONS = CLOCK TREE
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl net_walk.tcl)
 ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
-ECO_INPUTS = $(FLOW_BUILD)/route.hash $(FLOW_PROJECT)/flow/scripts/eco.tcl $(FLOW_PROJECT)/flow/scripts/stage_report.tcl
+ECO_INPUTS = $(FLOW_BUILD)/route.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,eco_extract.tcl eco.tcl stage_report.tcl)
 ECO_SECTIONS = DETAILED ROUTE
 FINAL_INPUTS = $(FLOW_BUILD)/eco.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL
@@ -138,8 +140,9 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/route.hash
 # ECO
 # Setup is repaired on the extracted parasitics of the routed database, in a
 # work folder of its own, by threshold swaps that keep every wire as routed
-# (eco.tcl says why). Its result stands as the routed database of the final
-# stage.
+# (eco.tcl says why), on parasitics extracted in a session of its own
+# (eco_extract.tcl says why). Its result stands as the routed database of
+# the final stage.
 ECO_WORK = $(FLOW_BUILD)/eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/quad_agent/base
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.hash
@@ -147,6 +150,8 @@ $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.hash
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_2_route.odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	$(ORFS_LATE) WORK_HOME=$(ECO_WORK) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_3_eco_extract run
 	$(ORFS_LATE) WORK_HOME=$(ECO_WORK) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_3_eco run
 	cp $(ECO_RESULTS)/5_3_eco.odb $@

@@ -21,9 +21,8 @@ set_propagated_clock [all_clocks]
 # own swap (repair_timing -sequence vt_swap) stops with a segmentation
 # fault in the global router's callback on this database, so the swap is
 # made here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
+# The parasitics come from eco_extract.tcl, run in a session of its own,
+# since a database written after extraction has broken wires (it says why).
 # ASAP7 has one extraction model, so both corners read the same file.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_routed.spef
