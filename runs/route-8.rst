@@ -264,3 +264,71 @@ process; each is a lead for the next run, none was tested.
 
 The project's xcheck and scan simulation pass on the final netlist (2,272
 cycles with no unknown output; 8 chains, 23,246 flops).
+
+The broken wires of the ECO's database
+--------------------------------------
+
+The detailed router's own check (``drt::check_drc``) was run on the south-west
+box of 60 x 40 um of each stage's database:
+
+=============================== ============
+Database                        Markers
+=============================== ============
+Routed (``5_route.odb``)        147
+After the ECO (``5_eco.odb``)   66,866
+Final (``6_final.odb``)         66,867
+=============================== ============
+
+The ECO's markers were shorts, rect-only and minimum-area shapes and
+end-of-line spacings on M2 to M6, the same kinds that signoff-6 found
+all over the die. The DEF of the ECO's database was 70 MB against 156 MB
+for the routed one, and net ``net21962`` shows why: its wire starts on M1,
+steps through ``VIA23`` twice in a row and runs its M2 and M3 segments on
+the wrong layers. The ECO extracted the parasitics in its own process and
+then wrote the database. Extraction reorders each net's wire in memory to
+build its RC network, and the reordered wires were written out broken.
+The VT swap itself changes no wire.
+
+The ECO now extracts in a session of its own that writes only the SPEF
+(``eco_extract.tcl``), and the swap session reads that SPEF (commit
+``50fff89``). Rerun on the routed database of this run, it made the same
+6,512 swaps to the same -247.7 ps, and its database checks at 147 markers
+in the same box, as the routed one does. The stock final stage writes its
+database before it extracts, so it was never affected.
+
+The old ECO of ``route-4`` to ``route-6``, whose detailed routing ran out of
+memory (``route-7``), extracted in the same process before it routed, so
+its router also started from broken wires.
+
+Sign-off run signoff-7
+----------------------
+
+``make signoff`` then rebuilt the ECO and the final stage and ran the
+sign-off command, the own scripts and the views on the result. SIGNOFF
+FAIL, 22 checks passed; lvs failed, and routing, drc, slack, clocks and
+electrical stay open:
+
+=========================== ============================ ============================
+Check                       signoff-6                    signoff-7
+=========================== ============================ ============================
+routing                     29 of 32 items fail,         20 of 23 items fail,
+                            die-wide corner spacing      313 violations, all in the
+                                                         north channel
+drc                         24,676 of V1.M2.EN.2 and     19 markers in 4 rules, all
+                            others, die-wide             in the router's patch
+lvs                         36 shorts, 21 wires missing  36 shorts; every wire in
+                            from the GDS                 the GDS (the row's entry
+                                                         now fails as stale)
+slack, clocks, electrical   as below                     equal to signoff-6
+=========================== ============================ ============================
+
+The 313 routing violations lie between x = 99 and 138 um and y = 115 and
+136 um, 305 of them in the patch named above. The drc check also reported
+65,837 markers in 18 rules that, by its note, stock blocks break too and
+that it does not judge. Most of them (LIG.S.4-5 and M1.S.2 among them) lie
+at the same point inside about a quarter of the ``SDFHx1`` flops; why only
+a quarter was not found. Setup (-247.7 ps),
+hold (-14.5 ps at FF), the clock-pin slew (16 pins) and the electrical
+misses (86 slew pins and one output) are as in signoff-6, since the wires
+are the same. xcheck, scan-sim and check-floorplan pass; bus-plan fails
+the same 15 items.
