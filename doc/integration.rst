@@ -7,11 +7,11 @@ and 250 MHz on ``mgmt_clk``. The switch carries eight of them. These notes
 give what the top needs to place, feed, clock and time it.
 
 **The block is not signed off.** The figures below come from the final
-database of run ``route-5`` (commit ``bccad69``), whose final stage was run
-by hand on the routed database without the ECO. That database misses setup
-by 386.1 ps at SS (1,731 endpoints) and hold by 36.6 ps at SS and 59.8 ps at
-FF, and the router left 19 violations. The run record "Route with sized
-station regions and repair on the global route" gives the details. Every
+database of run ``route-8`` as rebuilt with the repaired ECO for sign-off run
+``signoff-7`` (commit ``50fff89``). That database misses setup by 247.7 ps
+at SS (776 endpoints) and hold by 14.5 ps at FF (16 endpoints), and the
+router left 313 violations in one patch of the north channel. The run record
+"Route-8: the cause of the loss at global route" gives the details. Every
 figure here was read back from the views by ``make views-check``, unless it
 names another run.
 
@@ -37,8 +37,8 @@ View                                     Content
 ``bus_plan.csv``                         layers, stations and repeater spacing of every bus
 ======================================== =====================================================
 
-Read back in OpenSTA, the netlist has 2,533 ports and 100,437 instances, and
-the SPEF annotates every driver that has a load. The 1,595 drivers without
+Read back in OpenSTA, the netlist has 2,533 ports and 97,227 instances, and
+the SPEF annotates every driver that has a load. The 1,603 drivers without
 parasitics are clock-tree dummy loads and unused macro outputs, none of them
 with a load. Both modes' constraints read on the netlist and SPEF without a
 warning and without a query that matches nothing. The GDS is copied from the
@@ -116,8 +116,7 @@ chip's budget. The sign-off analysis holds each M7 strap at the supply along
 its whole length, so everything above the straps belongs to the top's share.
 That includes the drop along an M7 strap between two of the top's M8
 crossings, so the top's M8 pitch counts against the top. The block used
-1.42% on VDD and 1.48% on VSS in sign-off run ``signoff-3`` (run
-``route-4``), and the final stage of ``route-5`` reported 1.37%. Both rest on
+1.42% on VDD and 1.48% on VSS in sign-off run ``signoff-7``. This rests on
 the macro power estimates below.
 
 Clocks and insertion delay
@@ -135,17 +134,17 @@ views, nominal and with the constraints' 5% OCV.
 ====== ===== ===== ============== ============== ============== ================
 Corner Clock Sinks Nominal min    Nominal mean   Nominal max    With OCV min/max
 ====== ===== ===== ============== ============== ============== ================
-SS     core  23181 352.3 ps       432.6 ps       589.5 ps       334.7 / 619.0 ps
-SS     mgmt  88    420.5 ps       428.8 ps       440.1 ps       399.5 / 462.1 ps
-FF     core  23181 218.8 ps       275.3 ps       392.6 ps       207.8 / 412.3 ps
-FF     mgmt  88    258.5 ps       264.7 ps       272.8 ps       245.6 / 286.5 ps
+SS     core  23181 290.4 ps       337.4 ps       488.8 ps       275.8 / 513.2 ps
+SS     mgmt  88    339.6 ps       345.4 ps       352.7 ps       322.6 / 370.3 ps
+FF     core  23181 182.1 ps       209.0 ps       327.2 ps       173.0 / 343.5 ps
+FF     mgmt  88    210.0 ps       213.6 ps       218.4 ps       199.5 / 229.3 ps
 ====== ===== ===== ============== ============== ============== ================
 
 The Liberty views carry the nominal minimum and maximum on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, which agree with the
 measurement within 0.1 ps. For balancing, the top should treat each clock pin
-as a sink that is 432.6 ps late at SS and 275.3 ps at FF, the mean of the
-block's registers. The spread of 237 ps at SS between the earliest and the
+as a sink that is 337.4 ps late at SS and 209.0 ps at FF, the mean of the
+block's registers. The spread of 198 ps at SS between the earliest and the
 latest register is the block's own skew, and the views' arcs carry it.
 
 The timing views' arcs are measured from the clock pin and include the
@@ -183,7 +182,7 @@ without a hold check. In shift every port has 3 ns at a 10 ns period.
 The budgets refer to the mean clock arrival at the block's registers, not to
 the clock pin. The constraints place each port delay on the register whose
 clock arrives nearest the mean, so with propagated clocks a west input may
-arrive 380 ps after the mean register's clock, which is about 433 ps after
+arrive 380 ps after the mean register's clock, which is about 337 ps after
 the edge at the pin at SS.
 
 The mode constraints read the sign-off command's clock-arrival helper, so a
@@ -231,30 +230,32 @@ port in it.
 ================ ========= ============================= =============================
 Ports            Figure    SS block / view / worst diff  FF block / view / worst diff
 ================ ========= ============================= =============================
-west inputs      setup     -135.7 / -135.7 / 0.0         -120.6 / -120.6 / 0.0
-west inputs      hold      417.1 / 417.1 / 0.0           280.4 / 280.4 / 0.0
-west outputs     latest    672.1 / 671.5 / -1.1          412.0 / 411.5 / -0.8
-west outputs     earliest  455.4 / 455.3 / -0.5          275.9 / 275.8 / -0.5
-east inputs      setup     -135.3 / -135.3 / 0.0         -116.6 / -116.6 / 0.0
-east inputs      hold      327.0 / 327.0 / 0.0           216.3 / 216.3 / 0.0
-east outputs     latest    585.2 / 584.5 / -1.9          343.8 / 343.4 / -1.4
-east outputs     earliest  436.5 / 436.3 / -0.8          262.7 / 262.5 / -0.8
-register inputs  setup     174.5 / 174.5 / 0.0           75.2 / 75.2 / 0.0
-register inputs  hold      367.1 / 367.1 / 0.0           231.3 / 231.3 / 0.0
-register outputs latest    709.3 / 707.5 / -3.6          409.7 / 407.8 / -4.4
-register outputs earliest  566.9 / 565.9 / -3.0          338.4 / 337.1 / -3.8
-scan outputs     latest    825.0 / 823.6 / -4.0          521.4 / 519.7 / -3.4
-scan outputs     earliest  482.5 / 480.8 / -2.2          289.9 / 288.1 / -2.9
-scan inputs      setup     106.9 / 13.4 / -425.1         68.0 / 17.3 / -263.0
-scan inputs      hold      319.1 / 319.1 / 0.0           214.7 / 214.7 / 0.0
-``core_rst_n``   setup     158.0 / -222.6 / -380.6       81.9 / -151.4 / -233.4
-``mgmt_rst_n``   setup     3217.2 / 2838.7 / -378.5      3140.0 / 2907.8 / -232.3
+west inputs      setup     -43.9 / -43.9 / 0.0           -46.6 / -46.6 / 0.0
+west inputs      hold      257.8 / 257.8 / 0.0           170.8 / 170.8 / 0.0
+west outputs     latest    552.5 / 551.5 / -1.5          333.9 / 333.0 / -1.1
+west outputs     earliest  387.9 / 387.8 / -0.9          236.8 / 236.7 / -0.8
+east inputs      setup     -126.2 / -126.2 / 0.0         -96.7 / -96.7 / 0.0
+east inputs      hold      255.9 / 255.9 / 0.0           167.7 / 167.7 / 0.0
+east outputs     latest    650.7 / 650.1 / -2.2          381.2 / 380.7 / -1.8
+east outputs     earliest  376.8 / 376.5 / -1.1          227.5 / 227.2 / -1.1
+register inputs  setup     160.7 / 160.7 / 0.0           90.0 / 90.0 / 0.0
+register inputs  hold      303.0 / 303.0 / 0.0           191.7 / 191.7 / 0.0
+register outputs latest    584.9 / 583.3 / -3.2          343.2 / 341.0 / -3.9
+register outputs earliest  470.2 / 469.5 / -2.6          278.5 / 277.7 / -3.3
+scan outputs     latest    706.7 / 704.4 / -2.5          439.7 / 436.8 / -3.2
+scan outputs     earliest  465.3 / 464.3 / -2.0          282.3 / 280.6 / -2.7
+scan inputs      setup     101.9 / 101.9 / -341.1        77.3 / 77.3 / -211.5
+scan inputs      hold      266.6 / 266.6 / 0.0           174.9 / 174.9 / 0.0
+``core_rst_n``   setup     177.3 / -150.4 / -327.7       94.6 / -105.7 / -200.3
+``mgmt_rst_n``   setup     3243.4 / 2921.5 / -321.9      3157.3 / 2960.0 / -197.3
 ================ ========= ============================= =============================
 
 Figures are in ps. Setup and hold are those of an input against the capturing
 clock's pin, and the clock to output is the arrival after the clock pin's
 edge. Where a maximum delay bounds the pin, its setup is taken against the
-next edge of the pin's own clock, 943 ps for core and 4 ns for mgmt.
+next edge of the pin's own clock, 943 ps for core and 4 ns for mgmt. The
+worst setup of the scan inputs is another pin than ``scan_in[0]``, whose
+difference is the group's largest.
 ``scan_en`` and ``test_mode`` are constant in the functional mode and have no
 figure on either side. The outputs come out up to 4.4 ps early in the views,
 most likely from interpolating the tables between their load points. The
@@ -272,17 +273,17 @@ clock pin with the insertion counted in.
 ================ ================== ========================= =========================
 Pin              Block's bound      SS block / view           FF block / view
 ================ ================== ========================= =========================
-``core_rst_n``   943 ps from pin    setup 158.0 / -222.6 ps   setup 81.9 / -151.4 ps
-``mgmt_rst_n``   943 ps from pin    setup 3217.2 / 2838.7 ps  setup 3140.0 / 2907.8 ps
-``scan_in[0]``   one core period    setup 106.9 / -318.2 ps   setup 67.1 / -195.9 ps
+``core_rst_n``   943 ps from pin    setup 177.3 / -150.4 ps   setup 94.6 / -105.7 ps
+``mgmt_rst_n``   943 ps from pin    setup 3243.4 / 2921.5 ps  setup 3157.3 / 2960.0 ps
+``scan_in[0]``   one core period    setup 93.9 / -247.2 ps    setup 55.8 / -155.7 ps
 ================ ================== ========================= =========================
 
-- The views are optimistic by 378 to 425 ps at SS and 232 to 263 ps at FF
+- The views are optimistic by 322 to 341 ps at SS and 197 to 211 ps at FF
   on these pins. The top should time both resets as asynchronous inputs,
-  released no later than 785 ps after the clock edge at the pin at SS
-  (943 ps less the block's 158.0 ps), and not rely on the views' arcs.
-- The block also bounds the falling edge of both resets, 173.4 ps at SS and
-  89.5 ps at FF for ``core_rst_n``, and the views carry no fall arc for them.
+  released no later than 765 ps after the clock edge at the pin at SS
+  (943 ps less the block's 177.3 ps), and not rely on the views' arcs.
+- The block also bounds the falling edge of both resets, 195.7 ps at SS and
+  103.5 ps at FF for ``core_rst_n``, and the views carry no fall arc for them.
 - ``scan_in[0]`` feeds chain 0's mgmt flops, so in the functional mode its
   path crosses from core to mgmt. It is live only in shift, which the views
   do not cover.

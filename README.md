@@ -34,7 +34,7 @@ The block is one flat level, so its own timing is its flat timing. Placement fig
 The test command is `make test`. CI runs it through `.ci/run`. It runs:
 
 - `make lint`: Verilator lint of the RTL.
-- `make signoff-ci`: `signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage`.
+- `make signoff-ci`: `signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage`, on 6 cores beside the flow.
 - `make ci-flow`: the flow through global placement and legalization, without timing repair, then the placement checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check, each of the two also run once on a bad input that must fail, `signoff run --early` on the placed database, and the placement report.
 
 Other targets:
@@ -72,7 +72,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 Every failing sign-off item of `signoff-5`, and each own check that fails, has a row in `signoff/pending`.
 
-- CI takes 33 min 20 s against the aim of 20, measured on a clean clone of `cd18af5` with nothing else running (40 min on `a5e626f` with the ECO and the final stage of `route-6` beside it). Global placement is the longest step.
+- CI takes 29 min 11 s against the aim of 20, on a clean clone of `842e626`, with the sign-off checks now running beside the flow and an ECO routing run on 8 threads beside CI (33 min 20 s on `cd18af5` with the checks after the flow and nothing else running). The flow through legalization is most of it: global placement took 12 min 20 s in `route-8`, and the check of keep-outs needs a legal placement.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
 - Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6`). The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
 - The ECO stage can no longer route: its detailed routing of moved and added cells passed 32 GB in its first round on 8 and on 4 threads. It now swaps thresholds only (`runs/route-7.rst`), which took route-6's routed setup from -273.0 to -228.0 ps in a trial; hold must be met before detailed routing.
@@ -82,4 +82,4 @@ Every failing sign-off item of `signoff-5`, and each own check that fails, has a
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
-- The hand-off views of `make views` come from the final database of `route-5` (not rebuilt on `route-6`) and `make views-check` reads each one back (`doc/integration.rst`). It fails on three inputs: the timing models of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]` are 232 to 425 ps optimistic in setup, because `write_timing_model` turns their max-delay bounds into setup arcs that count the clock insertion. Every other port group agrees with the block within 5 ps at SS and FF. No top-level run has read the views.
+- The hand-off views of `make views` come from the final database of `route-8` as rebuilt for `signoff-7`, and `make views-check` reads each one back (`doc/integration.rst`). It fails on three inputs: the timing models of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]` differ from the block by 197 to 341 ps in setup at SS and FF, because `write_timing_model` turns their max-delay bounds into setup arcs that count the clock insertion. Every other port group agrees with the block within 5 ps at SS and FF. No top-level run has read the views.
