@@ -332,3 +332,97 @@ hold (-14.5 ps at FF), the clock-pin slew (16 pins) and the electrical
 misses (86 slew pins and one output) are as in signoff-6, since the wires
 are the same. xcheck, scan-sim and check-floorplan pass; bus-plan fails
 the same 15 items.
+
+ECO trials with new cells (eco-10)
+----------------------------------
+
+With the database intact, an ECO that adds and resizes cells was tried
+again on the routed database of this run, in a work folder of its own. The
+repairs ran in a copy of ``eco.tcl``, after its swap: the platform's
+wire values and a placement estimate for the nets that a repair changes,
+the extracted SPEF read again for all others, then ``repair_design``,
+``repair_timing`` for setup with buffer removal off, and a hold repair
+with the hold buffers freed. Only new and resized cells were legalized.
+
+=================================== ============== ==============
+Figure (estimated on the changed    After the swap After the
+nets, extracted on the others)                     repairs
+=================================== ============== ==============
+Setup WNS, SS                       -247.7 ps      -48.6 ps
+Setup TNS, SS                       -56,139 ps     -1,197 ps
+Failing setup endpoints             775            93
+Hold WNS, FF                        -14.5 ps       5.0 ps
+=================================== ============== ==============
+
+``repair_design`` found 48 slew and 3 capacitance misses and resized 12
+cells and inserted 20 buffers for them. The setup repair resized 1,215
+cells (662 of them to a faster threshold), inserted 39 buffers, cloned 15
+cells and swapped pins on 143, and the hold repair inserted 175 hold
+buffers. Setup on the changed nets rests on placement
+estimates, which draw wires straight where the routed ones detour, so the
+-48.6 ps is optimistic until the nets are routed. 1,307 cells changed and
+the wires of 3,342 nets were taken up, those of the cells that only
+changed threshold among them; the incremental global route rerouted 965 of
+them, the others keeping their guides.
+
+The detailed router was then tried three ways on the changed nets:
+
+- With every other wire kept as routed, the router's first round stopped
+  after 8 minutes with DRT-1231 (``u_port1...g_entry[5].stored[21]``, pin
+  ``SE``, has no access point), on a scan-enable net that the ECO had not
+  touched. By then it held 27.5 GB at 20% of its first round, growing as in
+  the full route of this run.
+- With every other net made special, its wire copied into special wires and
+  its guides removed, so that the router kept it as an obstacle and routed
+  only the 3,342 changed nets: 17,268 violations after the first round,
+  453 after the 15th, in 51 minutes at a peak of 32.4 GB on 8 threads. The
+  violations lay in the north and south channels beside the queues. The
+  router then crashed while writing its access points back
+  (``dbITerm::setAccessPoint``), so nothing was written.
+- As the second, with the held nets' pins disconnected, so that no access
+  point had to be written for them: 22,315 violations after the first round
+  and 2,539 after the 11th on 10 threads. The run was then killed by the
+  memory guard of the trial, at 3.5 GB free, because a rule check of the
+  routed database was started beside it.
+
+A splice of the routed nets into the database that keeps every other wire,
+by a DEF of those nets and ``read_def -incremental``, was tested by
+splicing the 2,798 old routes that the changed nets still had in the
+routed database: it read the file and added no wire. The wires will have to
+be copied between the two databases another way.
+
+None of the trial's scripts is in the flow. What stands: an ECO with new
+cells can be repaired and routed globally here, and the detailed router can
+route its nets in under an hour and about 32 GB if every other net is held
+as special wiring; what is missing is a way to write its result and to
+splice it. The repairs concentrate in the packed channels, so the router's
+violations there will also need the floorplan change.
+
+The north-channel patch by stage
+--------------------------------
+
+The cell density of the patch was read in 5 um squares on each stage's
+database (x = 110 to 140 um, y = 115 to 135 um):
+
+=========================== ==================== ============================
+Database                    Density, y = 120 to  Cells added in the window
+                            135 um               x 105 to 145, y 100 to 135
+=========================== ==================== ============================
+Global placement            55 to 80%
+Legalized, repaired         57 to 76%
+Clock tree and its repairs  70 to 98%            152 clock buffers, 148 hold
+                                                 buffers, 288 repair buffers
+Global and detailed route   as after the tree
+=========================== ==================== ============================
+
+Global placement already packs port 0's queue above its 62% target there,
+and the tree stage adds about 600 cells in the window, mostly the queue's
+gated clock branches, the hold buffers of the skew and repair buffers on the
+queue's paths. A partial placement blockage of 50% over the north channel
+above the first rights pair (x = 105 to 152 um) made global placement
+diverge (GPL-0307), as the queue regions of ``route-7`` did; it was not
+kept. Each queue holds 3,222 registers (1,173 um2), and 6,750 cells
+(1,552 um2) with the logic that serves only them, so a queue region in a
+channel needs about 100 x 27 um at 57%, and the legalizer keeps every cell
+that is not in its group out of it, the queue's own clock and hold buffers
+among them. That was measured on the floorplan database and not placed.
