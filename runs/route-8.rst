@@ -402,20 +402,21 @@ The north-channel patch by stage
 --------------------------------
 
 The cell density of the patch was read in 5 um squares on each stage's
-database (x = 110 to 140 um, y = 115 to 135 um):
+database (x = 110 to 140 um):
 
 =========================== ==================== ============================
 Database                    Density, y = 120 to  Cells added in the window
                             135 um               x 105 to 145, y 100 to 135
 =========================== ==================== ============================
-Global placement            55 to 80%
-Legalized, repaired         57 to 76%
+Global placement            44 to 79%
+Legalized, repaired         48 to 76%
 Clock tree and its repairs  70 to 98%            152 clock buffers, 148 hold
                                                  buffers, 288 repair buffers
 Global and detailed route   as after the tree
 =========================== ==================== ============================
 
-Global placement already packs port 0's queue above its 62% target there,
+Global placement already packs port 0's queue above its 62% target in most
+of these squares,
 and the tree stage adds about 600 cells in the window, mostly the queue's
 gated clock branches, the hold buffers of the skew and repair buffers on the
 queue's paths. A partial placement blockage of 50% over the north channel

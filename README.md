@@ -20,12 +20,12 @@ The final database of run `route-8` (commit `3e9b9bb`, ECO and final stage in th
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
 | Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1` and `signoff-2`) | `place-4`, see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -247.7 ps at SS (776 endpoints), hold -6.4 ps at TT and -14.5 ps at FF in func (16 endpoints at FF), -14.6 ps at FF in shift | `signoff-6` (`route-8`) |
-| Port skew at the port registers | within 47.2 ps of the mean | 27.5 ps in `signoff-5`; passes again in `signoff-6`, whose log gives no figure | `signoff-5` (`route-6`), `signoff-6` (`route-8`) |
+| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -247.7 ps at SS (776 endpoints), hold -6.4 ps at TT and -14.5 ps at FF in func (16 endpoints at FF), -14.6 ps at FF in shift | `signoff-7` (`route-8`) |
+| Port skew at the port registers | within 47.2 ps of the mean | 37.2 ps at SS, 29.6 ps at TT, 27.1 ps at FF | `signoff-7` (`route-8`) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
 | SLVT share | at most 25% | 13.7% of 96,874 cells on the final database | `route-8` (`make check-floorplan`) |
 | Cell density per region | at most 60% | met on average: west 59.7%, array 48.5%, east 54.5% on the final database; the north channel reaches 70-101% in 5 um squares | `route-8` (`make check-floorplan`) |
-| Static IR drop | 2% per rail | 1.48% (10.3 mV) in `signoff-5`; passes again in `signoff-6`, whose log gives no figure | `signoff-5` (`route-6`), `signoff-6` (`route-8`) |
+| Static IR drop | 2% per rail | 1.42% (9.9 mV) on VDD, 1.48% (10.4 mV) on VSS | `signoff-7` (`route-8`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
 
@@ -70,13 +70,13 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-Every failing sign-off item of `signoff-5`, and each own check that fails, has a row in `signoff/pending`.
+Every failing sign-off item of `signoff-7`, and each own check that fails, has a row in `signoff/pending`.
 
 - CI takes 29 min 11 s against the aim of 20, on a clean clone of `842e626`, with the sign-off checks now running beside the flow and an ECO routing run on 8 threads beside CI (33 min 20 s on `cd18af5` with the checks after the flow and nothing else running). The flow through legalization is most of it: global placement took 12 min 20 s in `route-8`, and the check of keep-outs needs a legal placement.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
-- Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6`). The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
+- Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6` and `signoff-7`). The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
 - The ECO stage can no longer route: its detailed routing of moved and added cells passed 32 GB in its first round on 8 and on 4 threads. It now swaps thresholds only (`runs/route-7.rst`), which took route-6's routed setup from -273.0 to -228.0 ps in a trial; hold must be met before detailed routing.
-- Routing: `route-8` ended with 345 router violations after 16 rounds (28 in `route-6`), 331 in the packed north-channel patch; its detailed route took 4 h 24 min at 39.9 GB.
+- Routing: `route-8` ended with 345 router violations after 16 rounds (28 in `route-6`), 331 in the packed north-channel patch; its detailed route took 4 h 24 min at 39.9 GB. The sign-off command counts 313, all in the north channel (`signoff-7`), and finds 19 deck markers and 36 shorts there.
 - Clocks: the 5th to 95th percentile spread of the register clock arrivals is 83.1 ps after the tree, 84.0 ps at global route and 83.5 ps routed in `route-8`, over the 60 ps of the skew budget; the estimate holds, the tree itself is what is too wide.
 - The bus plan check fails 15 of 100 items on `route-8` (22 on `route-6`): planned layers at 75 to 88% on six segments, hops of 50.1 to 58.9 um on five, and setup into the four east header stations of -6.6 to -114.9 ps.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
