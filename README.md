@@ -2,11 +2,11 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-8` (commit `3e9b9bb`, `runs/route-8.rst`), rebuilt the design from synthesis to GDS with the ECO in the chain, and `signoff-6` was run on its final database. Global routing used resistance-aware layers and a hold repair after it (setup -221.4 ps, hold met at FF). Detailed routing ended with 345 violations after 16 rounds, 331 of them in one patch of the north channel that port 0's ordering queue packs to 70-101% cell density. The ECO's threshold swap took routed setup from -382.7 to -247.7 ps at SS; hold is -14.5 ps at FF on 16 endpoints. The floorplan check passes on the final database for the first time; the bus plan fails 15 of 100 items. The main cause of the setup and routing misses is the floorplan: the east region cannot hold the ordering queues at this outline, so they spread over the channels beside the macro array, and the header paths cross it. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`); `route-8` ran its stages from synthesis in the same order.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-8` (commit `3e9b9bb`, `runs/route-8.rst`), rebuilt the design from synthesis to GDS. Its final database was rebuilt with the repaired ECO (commit `50fff89`) for sign-off run `signoff-7`: SIGNOFF FAIL, 22 checks passed. Global routing used resistance-aware layers and a hold repair after it (setup -221.4 ps, hold met at FF). Detailed routing ended with 345 violations after 16 rounds, nearly all in one patch of the north channel that port 0's ordering queue packs to 70-98% cell density; the sign-off command counts 313 there, with 36 shorts and 19 deck markers. The ECO's threshold swap took routed setup from -382.7 to -247.7 ps at SS; hold is -14.5 ps at FF on 16 endpoints. The die-wide findings of `signoff-6` came from the ECO writing its database after extraction, which broke the wires; that is fixed. The floorplan check passes on the final database; the bus plan fails 15 of 100 items. The main cause of the setup and routing misses is the floorplan: the east region cannot hold the ordering queues at this outline, so they pack the channels beside the macro array, and the header paths cross it. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`); `route-8` ran its stages from synthesis in the same order.
 
 ![Final quad_agent, run route-8](doc/figures/layout.png)
 
-The final database of run `route-8` (commit `3e9b9bb`, ECO and final stage in the chain), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east, with the H4 station regions in the two channels between rights tables), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um.
+The final database of run `route-8` (commit `3e9b9bb`, its ECO and final stage rebuilt at commit `50fff89` for `signoff-7`), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east, with the H4 station regions in the two channels between rights tables), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um.
 
 ## Targets against results
 
@@ -43,7 +43,7 @@ Other targets:
 - `make bench`: the bench's ten runs in Verilator on the kit's cell models (two fail, see Open). `make bench-icarus` runs the reset runs, or those named in `RUNS`, in Icarus on the same models, and `make kit-model-case` shows the Verilator fault on a small case.
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan legal-place place cts route eco final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
-- `make eco`: the ECO stage on the routed database, in `build/flow/eco`. It extracts the routed parasitics and swaps LVT cells on failing setup paths to their SLVT twins, which have the same footprint and pins, so that no wire changes and nothing is routed again. It keeps the clock network's cells and any cell with under 20 ps of hold slack, and holds SLVT under 20% of the cells. It cannot repair hold or slew, which need new cells. `make final` reads its result.
+- `make eco`: the ECO stage on the routed database, in `build/flow/eco`. It extracts the routed parasitics in a session that writes no database, then swaps LVT cells on failing setup paths to their SLVT twins, which have the same footprint and pins, so that no wire changes and nothing is routed again. It keeps the clock network's cells and any cell with under 20 ps of hold slack, and holds SLVT under 20% of the cells. It cannot repair hold or slew, which need new cells. `make final` reads its result.
 - `make views`: the hand-off views of whatever final database is there, in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF (M1 to M7 blocked over the outline), a Liberty timing view and an earliest-arrival view for each of the slow and fast corners (each corner in a session of its own, without the SDC's driving cell, with the block's OCV), the pin order and the bus plan. `make views-check` reads them back in OpenROAD and OpenSTA and compares the models with the block's own timing; `make views-check-fail` sees it fail on a broken copy. `make signoff` builds the views too.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
@@ -75,7 +75,7 @@ Every failing sign-off item of `signoff-7`, and each own check that fails, has a
 - CI takes 29 min 11 s against the aim of 20, on a clean clone of `842e626`, with the sign-off checks now running beside the flow and an ECO routing run on 8 threads beside CI (33 min 20 s on `cd18af5` with the checks after the flow and nothing else running). The flow through legalization is most of it: global placement took 12 min 20 s in `route-8`, and the check of keep-outs needs a legal placement.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
 - Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6` and `signoff-7`). The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
-- The ECO stage can no longer route: its detailed routing of moved and added cells passed 32 GB in its first round on 8 and on 4 threads. It now swaps thresholds only (`runs/route-7.rst`), which took route-6's routed setup from -273.0 to -228.0 ps in a trial; hold must be met before detailed routing.
+- The ECO stage cannot add cells. Its routing ran out of memory up to `route-7` because it extracted before routing, which broke the wires. A trial on `route-8` repaired setup to an estimated -48.6 ps and hold at FF with 1,307 changed cells; the detailed router routed their 3,342 nets to 453 violations with every other net held as special wiring, but crashed while writing, and a splice of routed nets by DEF added no wire (`runs/route-8.rst`, "ECO trials with new cells").
 - Routing: `route-8` ended with 345 router violations after 16 rounds (28 in `route-6`), 331 in the packed north-channel patch; its detailed route took 4 h 24 min at 39.9 GB. The sign-off command counts 313, all in the north channel (`signoff-7`), and finds 19 deck markers and 36 shorts there.
 - Clocks: the 5th to 95th percentile spread of the register clock arrivals is 83.1 ps after the tree, 84.0 ps at global route and 83.5 ps routed in `route-8`, over the 60 ps of the skew budget; the estimate holds, the tree itself is what is too wide.
 - The bus plan check fails 15 of 100 items on `route-8` (22 on `route-6`): planned layers at 75 to 88% on six segments, hops of 50.1 to 58.9 um on five, and setup into the four east header stations of -6.6 to -114.9 ps.
