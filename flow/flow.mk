@@ -156,6 +156,28 @@ $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/eco.hash
 	  RUN_LOG_NAME_STEM=5_3_eco run
 	cp $(ECO_RESULTS)/5_3_eco.odb $@
 
+# ECO WITH NEW CELLS (TRIAL)
+# Repairs slew, setup and hold with new and resized cells on the swap's
+# database, in a work folder of its own, and routes the changed nets with
+# every other net held as special wiring: on a routed database the router
+# needs as much memory as for a full route here. The routed nets' wires are
+# then copied into the database that kept every other wire. The final stage
+# does not read it yet (runs/route-8.rst, "ECO trials with new cells").
+ECO_TRIAL_WORK = $(FLOW_BUILD)/eco-trial
+ECO_TRIAL_RESULTS = $(ECO_TRIAL_WORK)/results/asap7/quad_agent/base
+ECO_TRIAL_RUN = $(ORFS_LATE) WORK_HOME=$(ECO_TRIAL_WORK)
+.PHONY: eco-trial
+eco-trial: $(FLOW_RESULTS)/5_eco.odb
+	rm -rf $(ECO_TRIAL_WORK)
+	mkdir -p $(ECO_TRIAL_RESULTS)
+	cp $(addprefix $(ECO_RESULTS)/,5_3_eco.odb 5_3_eco_routed.spef 5_1_grt.sdc) $(ECO_TRIAL_RESULTS)/
+	$(ECO_TRIAL_RUN) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair run
+	$(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/eco_hold_nets.py \
+	  $(ECO_TRIAL_RESULTS)/5_4_eco_grt.odb $(ECO_TRIAL_RESULTS)/5_4_eco_hold.odb $(ECO_TRIAL_RESULTS)/5_4_eco_nets.txt
+	$(ECO_TRIAL_RUN) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	$(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/eco_splice.py $(ECO_TRIAL_RESULTS)/5_4_eco_hold_routed.odb \
+	  $(ECO_TRIAL_RESULTS)/5_4_eco_grt.odb $(ECO_TRIAL_RESULTS)/5_4_eco_nets.txt $(ECO_TRIAL_RESULTS)/5_4_eco.odb
+
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/final.hash
 	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.*
 	cp $(FLOW_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_2_route.odb

@@ -384,19 +384,54 @@ The detailed router was then tried three ways on the changed nets:
   and 2,539 after the 11th on 10 threads. The run was then killed by the
   memory guard of the trial, at 3.5 GB free, because a rule check of the
   routed database was started beside it.
+- The same again on 8 threads, alone: 1,977 violations after the 15th
+  round, in 70 minutes with CI running beside it, and the database was
+  written.
 
-A splice of the routed nets into the database that keeps every other wire,
-by a DEF of those nets and ``read_def -incremental``, was tested by
-splicing the 2,798 old routes that the changed nets still had in the
-routed database: it read the file and added no wire. The wires will have to
-be copied between the two databases another way.
+A splice by a DEF of the routed nets and ``read_def -incremental`` read
+the file and added no wire. A copy of each routed net's wire from the
+router's database into the one that kept every other wire, through the
+wire decoder and encoder (``eco_splice.py``), was first tested on the
+routed database of this run: 3,093 old routes copied, every one equal to
+its source entry by entry. On the trial it copied all 3,342 wires, and the
+final stage ran on the result:
 
-None of the trial's scripts is in the flow. What stands: an ECO with new
-cells can be repaired and routed globally here, and the detailed router can
-route its nets in under an hour and about 32 GB if every other net is held
-as special wiring; what is missing is a way to write its result and to
-splice it. The repairs concentrate in the packed channels, so the router's
-violations there will also need the floorplan change.
+=========================== ============= ================= ==============
+Figure                      ``signoff-7`` Trial, final      Change
+                            database      stage
+=========================== ============= ================= ==============
+Setup WNS, SS               -247.7 ps     -997.8 ps         worse
+Setup TNS, SS               -56,139 ps    -225,235 ps       worse
+Setup WNS, FF               141.8 ps      -637.9 ps         worse
+Hold WNS, FF                -14.5 ps      -0.8 ps (1)       better
+Rule-check markers, SW box  147           205
+North-channel box           510           2,251
+South-channel box           99            640
+East box                    115           188
+=========================== ============= ================= ==============
+
+The boxes are x, y = 0 to 60, 0 to 40 um; 95 to 140, 110 to 140 um; 95 to
+140, 2 to 35 um; and 220 to 280, 60 to 100 um, read with the router's own
+check on the routed database before the final stage (``signoff-7``'s
+column on the routed database of this run). Hold met but for one endpoint,
+and setup fell apart. The worst path (port 0's ``tracker_enable`` to its
+queue's ``east_data[107]``) crosses ``net21085``, which the router took
+658.1 um to route where the routed database had 60.6 um: 113.9 fF, 571.5 ps
+of wire delay and 1.72 ns of slew at its far end. Another net on the path,
+``net18331``, went from 45.7 to 235.3 um. The rerouted nets detoured round
+the held wiring of the packed channels; only that path was read. The
+3,342 rerouted nets also held 56 clock nets, taken up because a repair
+resized a register or a gate on them. The trial is not adopted.
+
+The trial's scripts stand as ``make eco-trial``, which the final stage
+does not read: ``eco_repair.tcl`` (the repairs, on the swap's database),
+``eco_hold_nets.py``, ``eco_route.tcl`` and ``eco_splice.py``. They were
+run step by step in a work folder of their own; the target itself was not
+run. What the next trial needs: far fewer nets taken up (only those whose
+pins changed, not every net of a resized cell), the clock network and the
+registers kept out of the repairs, a check of each rerouted net's length
+against its routed length, and repairs that stay out of the packed
+channels, where the router's violations grew fourfold.
 
 The north-channel patch by stage
 --------------------------------

@@ -44,4 +44,5 @@ grt-8c,0d0b4c0 with resistance-aware layers and 10% critical nets,global route,-
 route-8,3e9b9bb,detailed route (routed parasitics before the ECO),-382.7,-142231.8,-14.5,1,345 after 16 rounds,,,83.5,16,route-8.rst
 eco-8,3e9b9bb,ECO threshold swap and final stage (signoff-6),-247.7,-56138.9,-14.5,1,345 after 16 rounds,26083,64,83.5,16,route-8.rst
 eco-9,50fff89 on the routed database of route-8,ECO threshold swap with extraction in its own session and final stage (signoff-7),-247.7,-56138.9,-14.5,1,313 in the sign-off routing check,26083,64,83.5,16,route-8.rst
-eco-10,50fff89 with an ECO of new cells (trial),ECO repairs and incremental global route with setup estimated on the changed nets; detailed route of the changed nets not finished,-48.6,-1196.7,5.0,,453 after 15 rounds (crashed writing); 2539 after 11 (killed),,,,15,route-8.rst
+eco-10,50fff89 with an ECO of new cells (trial),ECO repairs and global route (setup estimated on the changed nets),-48.6,-1196.7,5.0,,,,,,,route-8.rst
+eco-10r,50fff89 with an ECO of new cells (trial),detailed route of the changed nets and final stage,-997.8,-225235.1,-0.8,,1977 after 15 rounds,,,,15,route-8.rst

@@ -44,6 +44,7 @@ Other targets:
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan legal-place place cts route eco final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
 - `make eco`: the ECO stage on the routed database, in `build/flow/eco`. It extracts the routed parasitics in a session that writes no database, then swaps LVT cells on failing setup paths to their SLVT twins, which have the same footprint and pins, so that no wire changes and nothing is routed again. It keeps the clock network's cells and any cell with under 20 ps of hold slack, and holds SLVT under 20% of the cells. It cannot repair hold or slew, which need new cells. `make final` reads its result.
+- `make eco-trial`: a trial ECO with new and resized cells on the swap's database, in `build/flow/eco-trial`: repairs, an incremental global route, a detailed route of the changed nets with every other net held as special wiring, and a copy of their wires back. Its one run made setup worse (see Open); the final stage does not read it.
 - `make views`: the hand-off views of whatever final database is there, in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF (M1 to M7 blocked over the outline), a Liberty timing view and an earliest-arrival view for each of the slow and fast corners (each corner in a session of its own, without the SDC's driving cell, with the block's OCV), the pin order and the bus plan. `make views-check` reads them back in OpenROAD and OpenSTA and compares the models with the block's own timing; `make views-check-fail` sees it fail on a broken copy. `make signoff` builds the views too.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
@@ -75,7 +76,7 @@ Every failing sign-off item of `signoff-7`, and each own check that fails, has a
 - CI takes 27 min 27 s against the aim of 20, on a clean clone of `0e8f634` (29 min 11 s on `842e626`), with the sign-off checks now running beside the flow, and each time with an ECO routing trial on 8 threads beside CI (33 min 20 s on `cd18af5` with the checks after the flow and nothing else running). The flow through legalization is most of it: global placement took 12 min 20 s in `route-8`, and the check of keep-outs needs a legal placement.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`).
 - Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6` and `signoff-7`). The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
-- The ECO stage cannot add cells. Its routing ran out of memory up to `route-7` because it extracted before routing, which broke the wires. A trial on `route-8` repaired setup to an estimated -48.6 ps and hold at FF with 1,307 changed cells; the detailed router routed their 3,342 nets to 453 violations with every other net held as special wiring, but crashed while writing, and a splice of routed nets by DEF added no wire (`runs/route-8.rst`, "ECO trials with new cells").
+- The ECO stage cannot add cells. Its routing ran out of memory up to `route-7` because it extracted before routing, which broke the wires. A trial on `route-8` (`make eco-trial`, not read by the final stage) repaired hold and, by estimate, setup to -48.6 ps with 1,307 changed cells, routed their 3,342 nets with every other net held as special wiring (1,977 violations after 15 rounds, 32 GB, 70 min) and copied the wires back. Routed, setup fell to -997.8 ps at SS, because rerouted nets detoured round the held wiring (one from 60.6 to 658.1 um), and the router's markers grew fourfold in the channels. It is not adopted (`runs/route-8.rst`, "ECO trials with new cells").
 - Routing: `route-8` ended with 345 router violations after 16 rounds (28 in `route-6`), 331 in the packed north-channel patch; its detailed route took 4 h 24 min at 39.9 GB. The sign-off command counts 313, all in the north channel (`signoff-7`), and finds 19 deck markers and 36 shorts there.
 - Clocks: the 5th to 95th percentile spread of the register clock arrivals is 83.1 ps after the tree, 84.0 ps at global route and 83.5 ps routed in `route-8`, over the 60 ps of the skew budget; the estimate holds, the tree itself is what is too wide.
 - The bus plan check fails 15 of 100 items on `route-8` (22 on `route-6`): planned layers at 75 to 88% on six segments, hops of 50.1 to 58.9 um on five, and setup into the four east header stations of -6.6 to -114.9 ps.
