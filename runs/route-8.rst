@@ -431,7 +431,8 @@ run. What the next trial needs: far fewer nets taken up (only those whose
 pins changed, not every net of a resized cell), the clock network and the
 registers kept out of the repairs, a check of each rerouted net's length
 against its routed length, and repairs that stay out of the packed
-channels, where the router's violations grew fourfold.
+channels, where the router's violations grew fourfold. Whether the held
+special wiring carries the routed wires' patch rectangles was not checked.
 
 The north-channel patch by stage
 --------------------------------
