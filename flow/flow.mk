@@ -45,7 +45,7 @@ CTS_SECTIONS = CLOCK TREE
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl net_walk.tcl)
 ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
-ECO_INPUTS = $(FLOW_BUILD)/route.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,eco_extract.tcl eco.tcl stage_report.tcl)
+ECO_INPUTS = $(FLOW_BUILD)/route.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,eco_extract.tcl eco_load.tcl eco.tcl stage_report.tcl)
 ECO_SECTIONS = DETAILED ROUTE
 FINAL_INPUTS = $(FLOW_BUILD)/eco.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL

@@ -1,14 +1,9 @@
-source $::env(SCRIPTS_DIR)/load.tcl
 # The stage's loader is not used: it sets wire values for estimates, and
 # with them every net of a swapped cell was estimated again from placement in
 # place of its extracted parasitics (setup went from -273.0 to -976.6 ps
 # after 65 swaps on route-6). Loaded this way the nets keep them.
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route.odb
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-source $::env(FLOW_SCRIPTS)/stage_report.tcl
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+set eco_database 5_2_route.odb
+source $::env(FLOW_SCRIPTS)/eco_load.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The ECO changes only the threshold voltage of cells on failing setup

@@ -1,10 +1,5 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_eco.odb
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-source $::env(FLOW_SCRIPTS)/stage_report.tcl
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+set eco_database 5_3_eco.odb
+source $::env(FLOW_SCRIPTS)/eco_load.tcl
 set_false_path -setup -from [get_ports scan_en]
 
 # REPAIRS WITH NEW CELLS
