@@ -244,49 +244,55 @@ register outputs latest    584.9 / 583.3 / -3.2          343.2 / 341.0 / -3.9
 register outputs earliest  470.2 / 469.5 / -2.6          278.5 / 277.7 / -3.3
 scan outputs     latest    706.7 / 704.4 / -2.5          439.7 / 436.8 / -3.2
 scan outputs     earliest  465.3 / 464.3 / -2.0          282.3 / 280.6 / -2.7
-scan inputs      setup     101.9 / 101.9 / -341.1        77.3 / 77.3 / -211.5
+scan inputs      setup     101.9 / 101.9 / 0.0           77.3 / 77.3 / 0.0
 scan inputs      hold      266.6 / 266.6 / 0.0           174.9 / 174.9 / 0.0
-``core_rst_n``   setup     177.3 / -150.4 / -327.7       94.6 / -105.7 / -200.3
-``mgmt_rst_n``   setup     3243.4 / 2921.5 / -321.9      3157.3 / 2960.0 / -197.3
+``core_rst_n``   setup     195.7 / 195.7 / 0.0           103.5 / 103.5 / 0.0
+``mgmt_rst_n``   setup     3260.6 / 3260.6 / 0.0         3165.5 / 3165.5 / 0.0
 ================ ========= ============================= =============================
 
 Figures are in ps. Setup and hold are those of an input against the capturing
 clock's pin, and the clock to output is the arrival after the clock pin's
 edge. Where a maximum delay bounds the pin, its setup is taken against the
 next edge of the pin's own clock, 943 ps for core and 4 ns for mgmt. The
-worst setup of the scan inputs is another pin than ``scan_in[0]``, whose
-difference is the group's largest.
+worst setup of the scan inputs is ``scan_in[7]``; ``scan_in[0]`` is
+93.9 / 93.9 ps at SS and 55.8 / 55.8 ps at FF (rise).
 ``scan_en`` and ``test_mode`` are constant in the functional mode and have no
 figure on either side. The outputs come out up to 4.4 ps early in the views,
 most likely from interpolating the tables between their load points. The
 check is also seen to fail on a copy of the views with one setup arc cut by
 40 ps and one pin taken out of the abstract (``make views-check-fail``).
 
-Misses
-~~~~~~
+Inputs bounded without clock latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three inputs are outside the tolerance, and ``make views-check`` fails on
-them. Each is bounded in the block by a maximum delay that ignores clock
-latency, which ``write_timing_model`` turns into a setup arc against the
-clock pin with the insertion counted in.
+Both resets, and ``scan_in[0]``, whose first flop in the functional mode is
+in the mgmt domain, are bounded in the block by a maximum delay that ignores
+clock latency. Liberty cannot state such a bound, and ``write_timing_model``
+turns it into a setup arc against the clock pin with the insertion counted
+in, which made the views of route-8 optimistic by 322 to 341 ps at SS and
+197 to 211 ps at FF on these pins, and left out the falling edge of both
+resets. ``write_views.tcl`` now finds every input whose setup checks are all
+such bounds (it stops if one mixes them with clocked checks) and writes its
+setup arc as the bound sees it: the latest arrival at the worst endpoint
+after the pin, with the block's derates, plus that endpoint's setup or
+recovery margin, for each edge that reaches one. These arcs are therefore
+taken from the block's timing, not from ``write_timing_model``, and a top
+that bounds the pins the same way gets the block's figure:
 
 ================ ================== ========================= =========================
-Pin              Block's bound      SS block / view           FF block / view
+Pin              Block's bound      SS setup rise / fall      FF setup rise / fall
 ================ ================== ========================= =========================
-``core_rst_n``   943 ps from pin    setup 177.3 / -150.4 ps   setup 94.6 / -105.7 ps
-``mgmt_rst_n``   943 ps from pin    setup 3243.4 / 2921.5 ps  setup 3157.3 / 2960.0 ps
-``scan_in[0]``   one core period    setup 93.9 / -247.2 ps    setup 55.8 / -155.7 ps
+``core_rst_n``   943 ps from pin    177.3 / 195.7 ps          94.6 / 103.5 ps
+``mgmt_rst_n``   943 ps from pin    186.4 / 203.6 ps          100.3 / 108.5 ps
+``scan_in[0]``   one core period    93.9 / 90.4 ps            55.8 / 57.9 ps
 ================ ================== ========================= =========================
 
-- The views are optimistic by 322 to 341 ps at SS and 197 to 211 ps at FF
-  on these pins. The top should time both resets as asynchronous inputs,
-  released no later than 765 ps after the clock edge at the pin at SS
-  (943 ps less the block's 177.3 ps), and not rely on the views' arcs.
-- The block also bounds the falling edge of both resets, 195.7 ps at SS and
-  103.5 ps at FF for ``core_rst_n``, and the views carry no fall arc for them.
-- ``scan_in[0]`` feeds chain 0's mgmt flops, so in the functional mode its
-  path crosses from core to mgmt. It is live only in shift, which the views
-  do not cover.
+The ``mgmt_rst_n`` figures in the comparison above are taken against the
+mgmt period, as the table's note says. The arcs carry no clock insertion,
+so a top that times these pins as ordinary synchronous inputs, rather than
+by a maximum delay from the pin, would be optimistic by the insertion
+given under "Clock pins". ``scan_in[0]`` is live only in shift, which the
+views do not cover.
 
 Resets
 ------

@@ -463,3 +463,28 @@ kept. Each queue holds 3,222 registers (1,173 um2), and 6,750 cells
 channel needs about 100 x 27 um at 57%, and the legalizer keeps every cell
 that is not in its group out of it, the queue's own clock and hold buffers
 among them. That was measured on the floorplan database and not placed.
+
+Views with the bounded inputs' arcs
+-----------------------------------
+
+``make views`` and ``make views-check`` were run again on the final database
+of ``signoff-7`` after ``write_views.tcl`` took the setup arcs of the inputs
+bounded by a maximum delay without clock latency (``core_rst_n``,
+``mgmt_rst_n``, ``scan_in[0]``) from the block's own timing: the arrival at
+the worst endpoint after the pin, with the derates, plus that endpoint's
+setup or recovery margin. Before, ``write_timing_model`` had counted the
+clock insertion into them and written no arc for the resets' falling edge.
+
+=================== ======================= =======================
+Pin, setup at SS    Block / view, before    Block / view, after
+=================== ======================= =======================
+``core_rst_n`` rise 177.3 / -150.4 ps       177.3 / 177.3 ps
+``core_rst_n`` fall 195.7 / none            195.7 / 195.7 ps
+``mgmt_rst_n`` rise 3243.4 / 2921.5 ps      3243.4 / 3243.4 ps
+``scan_in[0]`` rise 93.9 / -247.2 ps        93.9 / 93.9 ps
+=================== ======================= =======================
+
+(``mgmt_rst_n`` is taken against the 4 ns mgmt period, as in the
+integration notes.) Every check of ``make views-check`` passes, at SS and
+FF, and ``make views-check-fail`` still fails on its broken copy as it
+should. Writing the views took about 4 min a corner on 4 threads.

@@ -26,6 +26,50 @@ set_clock_latency -source 0 [all_clocks]
 set nominal_lib $views/quad_agent_${corner}_nominal.lib
 write_timing_model -scene $corner -library_name quad_agent_$corner $nominal_lib
 
+# INPUTS BOUNDED WITHOUT CLOCK LATENCY
+# The resets, and scan_in[0], whose first flop is in the mgmt domain, are
+# bounded by set_max_delay -ignore_clock_latency, which the Liberty format
+# cannot state. write_timing_model counts the clock insertion into their
+# setup arcs all the same, which left them 197 to 341 ps short of the block
+# (views of route-8), and writes no arc for the falling reset, which the bound
+# also holds. Such an input's setup arc is written as the bound sees it: the
+# latest arrival at its worst endpoint after the pin, with the derates, plus
+# that endpoint's own setup or recovery margin, for each edge that reaches
+# one.
+# An input whose setup checks mix such bounds with clocked checks would fit
+# neither form, and stops the run.
+proc bounded_inputs {} {
+  set found {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] ne "input"} continue
+    set kinds {}
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      dict set kinds [expr {[$end is_path_delay] ? "bound" : "clocked"}] 1
+    }
+    if {[dict exists $kinds bound] && [dict exists $kinds clocked]} {
+      utl::error FLW 62 "Input [get_full_name $port] has both max-delay bounds and clocked setup checks"
+    } elseif {[dict exists $kinds bound]} {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach rf {rise fall} {
+        set end [lindex [find_timing_paths -${rf}_from $port -path_delay max] 0]
+        if {$end eq ""} continue
+        set start [sta::vertex_worst_arrival_path_rf $vertex $rf max]
+        if {$start eq "NULL"} {
+          utl::error FLW 67 "No $rf arrival at the input $name"
+        }
+        dict set found $name $rf [expr {[sta::time_sta_ui [$end data_arrival_time]] - [sta::time_sta_ui [$start arrival]] \
+          + [sta::time_sta_ui [$end margin]]}]
+      }
+    }
+  }
+  return $found
+}
+set bounded [bounded_inputs]
+dict for {name arcs} $bounded {
+  utl::report "Setup arc of $name from its max-delay bound: [join [lmap {rf value} $arcs {format "%s %.1f ps" $rf $value}] {, }]"
+}
+
 # OCV AT THE PINS
 # write_timing_model drops the constraints' derates, about 27 ps of setup
 # and hold at SS, and writes one clock-to-output table, the latest. Each
@@ -93,13 +137,18 @@ dict for {name keys} $nominal {
   }
 }
 
-proc write_shifted {source target library comment shifts} {
+# Writes the view with each pin's tables shifted by its offsets, and the
+# setup arcs of the bounded inputs set to their figures, an edge the tool
+# left out added.
+proc write_shifted {source target library comment shifts bounded} {
   set in [open $source]
   set out [open $target w]
   set pin ""
   set class ""
   set edge ""
   set shifted 0
+  set set_arcs {}
+  set edges_seen {}
   while {[gets $in line] >= 0} {
     # The tool writes the supplies as plain inputs.
     if {[regexp {^(\s*)pin\("(VDD|VSS)"\) \{$} $line -> indent supply]} {
@@ -118,9 +167,10 @@ proc write_shifted {source target library comment shifts} {
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set class ""
       set edge ""
-    } elseif {[regexp {^\s*timing\(\)} $line]} {
+    } elseif {[regexp {^(\s*)timing\(\)} $line -> timing_indent]} {
       set class ""
       set edge ""
+      set edges_seen {}
     } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
       switch -glob $type {
         setup_* { set class setup }
@@ -128,10 +178,30 @@ proc write_shifted {source target library comment shifts} {
         *_edge { set class delay }
         default { set class "" }
       }
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(([^)]*)\)} $line -> edge template]} {
+      lappend edges_seen $edge
+      if {$class eq "setup" && [dict exists $bounded $pin] && $template ne "scalar"} {
+        utl::error FLW 63 "Setup of $pin in $source is a table, not a scalar"
+      }
     } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
     } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
       set edge ""
+    } elseif {$class eq "setup" && [dict exists $bounded $pin] && [regexp {^\s*values\(} $line]} {
+      if {![dict exists $bounded $pin $edge]} {
+        utl::error FLW 64 "The model has a $edge setup arc on $pin, which reaches no endpoint on that edge"
+      }
+      regsub {"[^"]*"} $line "\"[format %.5f [dict get $bounded $pin $edge]]\"" line
+      dict set set_arcs "$pin $edge" 1
+    } elseif {$class eq "setup" && [dict exists $bounded $pin] && $line eq "$timing_indent\}"} {
+      foreach rf [dict keys [dict get $bounded $pin]] {
+        if {$rf ni $edges_seen} {
+          puts $out "$timing_indent  ${rf}_constraint(scalar) \{"
+          puts $out "$timing_indent    values(\"[format %.5f [dict get $bounded $pin $rf]]\");"
+          puts $out "$timing_indent  \}"
+          dict set set_arcs "$pin $rf" 1
+        }
+      }
+      set class ""
     } elseif {[regexp {^\s*values\(} $line] && $class ne "" && $edge ne "" && [dict exists $shifts $pin "$class $edge"]} {
       if {![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
         utl::error FLW 60 "Table of $pin $class $edge spans lines in $source"
@@ -145,13 +215,20 @@ proc write_shifted {source target library comment shifts} {
   }
   close $in
   close $out
-  utl::report "$target: $shifted tables shifted"
+  dict for {name arcs} $bounded {
+    foreach rf [dict keys $arcs] {
+      if {![dict exists $set_arcs "$name $rf"]} {
+        utl::error FLW 66 "$target: no $rf setup arc of $name was written"
+      }
+    }
+  }
+  utl::report "$target: $shifted tables shifted, [dict size $set_arcs] setup arcs of bounded inputs set"
 }
 
 write_shifted $nominal_lib $views/quad_agent_$corner.lib quad_agent_$corner \
-  "quad_agent, corner $corner, latest clock to output; setup and hold with the block's OCV" $latest
+  "quad_agent, corner $corner, latest clock to output; setup and hold with the block's OCV" $latest $bounded
 write_shifted $nominal_lib $views/quad_agent_${corner}_min.lib quad_agent_${corner}_min \
-  "quad_agent, corner $corner, earliest clock to output; setup and hold with the block's OCV" $earliest
+  "quad_agent, corner $corner, earliest clock to output; setup and hold with the block's OCV" $earliest $bounded
 file delete $nominal_lib
 
 # The abstract and the pin order do not depend on the corner.

@@ -83,4 +83,4 @@ Every failing sign-off item of `signoff-7`, and each own check that fails, has a
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
-- The hand-off views of `make views` come from the final database of `route-8` as rebuilt for `signoff-7`, and `make views-check` reads each one back (`doc/integration.rst`). It fails on three inputs: the timing models of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]` differ from the block by 197 to 341 ps in setup at SS and FF, because `write_timing_model` turns their max-delay bounds into setup arcs that count the clock insertion. Every other port group agrees with the block within 5 ps at SS and FF. No top-level run has read the views.
+- The hand-off views of `make views` come from the final database of `route-8` as rebuilt for `signoff-7`, and `make views-check` reads each one back and passes (`doc/integration.rst`): every port group agrees with the block within 5 ps at SS and FF. The setup arcs of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]`, which the block bounds by a maximum delay that ignores clock latency, are written from the block's timing rather than by `write_timing_model`, which had counted the clock insertion into them (197 to 341 ps off). No top-level run has read the views.
