@@ -26,7 +26,8 @@ proc scan_snake_compare {a b} {
 }
 
 # The element whose scan input hangs on a net: a scan flop's SI or a lockup
-# latch's D. Buffers on the way are followed.
+# latch's D. Buffers on the way are followed, hold buffers (HB) among them:
+# a trial's placement repair put one between scan_in[1] and its first flop.
 proc scan_next {net} {
   set ::scan_found ""
   net_walk $net scan_next_visit
@@ -41,7 +42,7 @@ proc scan_next_visit {iterm} {
     set ::scan_found $inst
     return stop
   }
-  if {[string match BUF* $master_name]} {
+  if {[string match BUF* $master_name] || [string match HB* $master_name]} {
     return [buffer_output $inst]
   }
   return {}
@@ -65,7 +66,7 @@ proc scan_reorder {chain_count} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm Y] getNet]
       }
     }
