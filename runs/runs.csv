@@ -46,3 +46,9 @@ eco-8,3e9b9bb,ECO threshold swap and final stage (signoff-6),-247.7,-56138.9,-14
 eco-9,50fff89 on the routed database of route-8,ECO threshold swap with extraction in its own session and final stage (signoff-7),-247.7,-56138.9,-14.5,1,313 in the sign-off routing check,26083,64,83.5,16,route-8.rst
 eco-10,50fff89 with an ECO of new cells (trial),ECO repairs and global route (setup estimated on the changed nets),-48.6,-1196.7,5.0,,,,,,,route-8.rst
 eco-10r,50fff89 with an ECO of new cells (trial),detailed route of the changed nets and final stage,-997.8,-225235.1,-0.8,,1977 after 15 rounds,,,,15,route-8.rst
+place-9a,80eecc0 with a placement blockage over the north mouth of the first rights pair,global placement (diverged),,,,not run,not run,,,,,place-9.rst
+place-9b,80eecc0 with a larger placement blockage there,global placement (GPL-0305),,,,not run,not run,,,,,place-9.rst
+cts-11a,80eecc0 with a keep-out of fixed decaps of 34 x 12.7 um at the mouth,clock tree and repair,-38.9,-4988.7,-5.6,not run,not run,,,,,place-9.rst
+cts-11b,80eecc0 with a keep-out of fixed decaps of 47 x 15.7 um at the mouth,clock tree and repair,-73.1,-12169.4,-14.9,not run,not run,,,,,place-9.rst
+cts-11c,80eecc0 with the outer ports' rights tables in the second pair,clock tree and repair,-48.7,-4654.3,2.6,not run,not run,,,,,place-9.rst
+grt-11c,80eecc0 with the outer ports' rights tables in the second pair,global route and hold repair,-251.6,-86524.1,0.2,35,not run,,,,,place-9.rst
