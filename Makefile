@@ -29,8 +29,10 @@ signoff-early: legal-place
 # placement checks, and legalization. Then the floorplan and scan check, each
 # of the two also seen to fail on a bad input, the early sign-off run and the
 # placement report, all on the legalized database before timing repair.
+# They read the database and write files of their own, so they run side by
+# side: one after another they took 2 min 44 s of a 22 min 29 s CI run.
 ci-flow: legal-place
-	$(MAKE) -j1 check-place check-place-fail check-floorplan check-floorplan-fail signoff-early place-report \
+	$(MAKE) -j6 -Otarget check-place check-place-fail check-floorplan check-floorplan-fail signoff-early place-report \
 	  CHECK_DB=build/flow/results/3_5_place_dp.odb
 
 # The sign-off checks run beside the flow, on the cores that its eight
