@@ -131,3 +131,43 @@ failing endpoints are spread over every port's queue outputs
 (``east_data``, 563), trackers (494) and H4 registers (217): setup at this
 clock is short by about 250 ps on the header's long paths whatever the
 floorplan of the channels.
+
+Detailed route of cts-11c (route-9t, stopped)
+---------------------------------------------
+
+The router then ran on ``grt-11c`` on 10 threads, as in ``route-8``, from
+19:41. Its violations after each round, against ``route-8``'s:
+
+===== ================= ================= ===================
+Round ``route-9t``      ``route-8``       Round time, 9t
+===== ================= ================= ===================
+0     85,951            72,950            27.0 min
+1     32,538            23,756            35.2 min
+2     31,563            22,100            29.0 min
+3     11,880            6,245             23.1 min
+4     8,554             4,022             14.3 min
+===== ================= ================= ===================
+
+Every round left 18 to 113% more violations than ``route-8``, at the same
+pace and memory (40.8 GB at the peak against 39.9 GB), and the gap widened
+from the third round on. The run was stopped after its fifth round, before
+the router wrote its first violation report, so where the violations lay
+was not read. The likely places are the east region's north band, which the
+tree had left at 79 to 92%, and the longer wires (6.7% more at global
+route); neither was measured. The change is not adopted: the floorplan
+keeps ports 0 and 1 in the first rights pair.
+
+What the trials show
+--------------------
+
+The north channel is not short of routing because of one cluster that a
+keep-out or a move can clear: taking port 0's queue out of the first pair's
+mouth moves the same cell area into the next densest place, and the router
+did worse there. The die holds about 16,700 um2 of cells after the tree in
+31,070 um2 beside the macros (54%), and the units of the east half, the
+ordering queues first, need more than the east region and the channels
+give them at the density the router can take beside macros that block M1 to
+M4. The outline is a locked goal (42,331 um2), so what is left is the
+array's arrangement: a narrower array that widens the east region, which
+``doc/plan.rst`` already names, and which needs a placement and a full
+route to judge.

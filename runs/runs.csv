@@ -52,3 +52,4 @@ cts-11a,80eecc0 with a keep-out of fixed decaps of 34 x 12.7 um at the mouth,clo
 cts-11b,80eecc0 with a keep-out of fixed decaps of 47 x 15.7 um at the mouth,clock tree and repair,-73.1,-12169.4,-14.9,not run,not run,,,,,place-9.rst
 cts-11c,80eecc0 with the outer ports' rights tables in the second pair,clock tree and repair,-48.7,-4654.3,2.6,not run,not run,,,,,place-9.rst
 grt-11c,80eecc0 with the outer ports' rights tables in the second pair,global route and hold repair,-251.6,-86524.1,0.2,35,not run,,,,,place-9.rst
+route-9t,80eecc0 with the outer ports' rights tables in the second pair,detailed route (stopped after its fifth round),,,,35,8554 after 5 rounds,,,,5,place-9.rst
