@@ -163,7 +163,7 @@ What the trials show
 The north channel is not short of routing because of one cluster that a
 keep-out or a move can clear: taking port 0's queue out of the first pair's
 mouth moves the same cell area into the next densest place, and the router
-did worse there. The die holds about 16,700 um2 of cells after the tree in
+did worse there. The final database of route-8 holds about 16,700 um2 of cells in
 31,070 um2 beside the macros (54%), and the units of the east half, the
 ordering queues first, need more than the east region and the channels
 give them at the density the router can take beside macros that block M1 to
