@@ -73,7 +73,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 Every failing sign-off item of `signoff-7`, and each own check that fails, has a row in `signoff/pending`.
 
-- CI takes 22 min 29 s against the aim of 20, on a clean clone of `4886463` with nothing else running, now that the sign-off checks run beside the flow (33 min 20 s on `cd18af5` with the checks after the flow; 27 to 29 min on two clones this session with an ECO routing trial on 8 threads beside CI). The flow through legalization is most of it: global placement took 12 min 20 s in `route-8`, and the check of keep-outs needs a legal placement.
+- CI took 19 min 55 s on a clean clone of `b3a7f8f` with nothing else running, against the aim of 20, now that the checks on the legalized placement run side by side (22 min 29 s on `4886463` with them one after another; 33 min 20 s on `cd18af5` with the sign-off checks after the flow). The flow through legalization is most of it: in that run Yosys took 1 min 34 s, global placement 8 min 53 s on 8 threads (the placer keeps about two busy), the repair after it 2 min 55 s and legalization 2 min 57 s. The margin is small, and a busier machine goes over.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`). Three more trials against route-8's north-channel patch (`runs/place-9.rst`): a placement blockage over the first rights pair's mouth makes global placement diverge; keep-outs of fixed decaps there move the packing around them (up to 96% after the tree) and time worse; and the outer ports' rights tables in the second pair spread port 0's queue east (the channel at 82% at most after the tree, hold met at global route), but its detailed route left 18 to 113% more violations than route-8's in each of its first five rounds and was stopped. None is adopted. A narrower array that widens the east region is the way left untried.
 - Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6` and `signoff-7`). The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
 - The ECO stage cannot add cells. Its routing ran out of memory up to `route-7` because it extracted before routing, which broke the wires. A trial on `route-8` (`make eco-trial`, not read by the final stage) repaired hold and, by estimate, setup to -48.6 ps with 1,307 changed cells, routed their 3,342 nets with every other net held as special wiring (1,977 violations after 15 rounds, 32 GB, 70 min) and copied the wires back. Routed, setup fell to -997.8 ps at SS, because rerouted nets detoured round the held wiring (one from 60.6 to 658.1 um), and the router's markers grew fourfold in the channels. It is not adopted (`runs/route-8.rst`, "ECO trials with new cells").
