@@ -476,8 +476,24 @@ Layers and repeaters
 
 Headers run east-west on M4 and M6, the horizontal layers above the macros'
 M1 to M4 blockage over the channels, and M6 alone over the macro array.
-Completions may also use M2 between their stations in the channels. The
-repeater is a BUFx4, which at SS drives about 1.3 kOhm (from its delay slope)
+Completions may also use M2 between their stations in the channels. Their
+vertical runs lie on M5, the vertical layer between M4 and M6; M7, which
+carries the supply pins, is not planned for any bus.
+
+The first plan named only the horizontal layers. Every segment that ends at
+an edge or changes band also runs north or south: 161 pins spread over 19 um
+of the edge feed H0 registers spread over 30 um, and a completion climbs
+from its port band into the north channel to its C3 station and comes down
+again. Those runs can only lie on a vertical layer, so on the final database
+of ``route-8`` six segments had 75 to 88% of their wire above M3 on the
+planned layers (the H0 segments of ports 0, 1 and 3, 81, 86 and 75%; the C3
+segment of port 1, 88%; the C4 segments of ports 1 and 2, 80 and 81%). With
+M5 named, the same database has 97 to 100% of every header and completion
+segment's wire on its planned layers, so at most 3% of any segment is on
+M7. The H3 segments over the macro array stay planned on M6 alone, which
+they met as first planned.
+
+The repeater is a BUFx4, which at SS drives about 1.3 kOhm (from its delay slope)
 with about 24 ps of intrinsic delay and 0.53 fF of input. With the kit's wire
 values the Elmore delay of one hop of length L is
 
@@ -496,7 +512,11 @@ costs about a quarter more delay per mm than the optimum, which is small
 against the cycle (a full crossing of 288 um is about 250 ps), and keeps each
 hop's slew under 40 ps, so that a routed detour of twice the length still
 stays near 100 ps. The flow inserts the repeaters after the clock tree by
-wire length, and no later repair removes a buffer.
+wire length, and no later repair removes a buffer. They are inserted every
+40 um, a fifth inside the planned spacing: inserted at 50 um in ``route-8``,
+five segments came out of the later repairs and legalizations with hops of
+50.1 to 58.9 um between a driver and its farthest load. The tighter
+insertion has not yet run in a full route.
 
 Power grid and IR drop
 ----------------------
