@@ -53,3 +53,9 @@ cts-11b,80eecc0 with a keep-out of fixed decaps of 47 x 15.7 um at the mouth,clo
 cts-11c,80eecc0 with the outer ports' rights tables in the second pair,clock tree and repair,-48.7,-4654.3,2.6,not run,not run,,,,,place-9.rst
 grt-11c,80eecc0 with the outer ports' rights tables in the second pair,global route and hold repair,-251.6,-86524.1,0.2,35,not run,,,,,place-9.rst
 route-9t,80eecc0 with the outer ports' rights tables in the second pair,detailed route (stopped after its fifth round),,,,35,8554 after 5 rounds,,,,5,place-9.rst
+place-10a,4e7df1f with one site of cell padding in global and detailed placement,placement repair (stopped at its start),-250.1,-161774.7,,not run,not run,,,,,place-10.rst
+grt-12a,4e7df1f on route-8's tree with layer adjustments of 0.5 0.4 0.2 0.1 0.1 0.1 on M2 to M7,global route (overflow; stopped),,,,overflow after 10 rounds,not run,,,,,place-10.rst
+grt-12b,4e7df1f on route-8's tree with layer adjustments of 0.6 0.5 0.3 0.15 0.15 0.15 on M2 to M7,global route (overflow; stopped),,,,overflow after 10 rounds,not run,,,,,place-10.rst
+place-10b,4e7df1f with the C3 stations of ports 0 and 1 at x = 0.62,clock tree and repair,-77.5,-8202.2,-0.4,not run,not run,,,,,place-10.rst
+place-10c,4e7df1f with the H4 regions of ports 0 and 1 at y = 0.620 and 0.480,global placement (stopped),,,,not run,not run,,,,,place-10.rst
+place-10d,0efbf32 with the macro array 4.32 um further south,clock tree and repair,-69.3,-17809.4,3.0,not run,not run,,,,,place-10.rst
