@@ -166,8 +166,8 @@ placer fills whatever room the north channel has to the same density,
 because port 0's queue lies on the straight line from its H4 registers to
 its east pins, which the floorplan check holds in the top band of the east
 edge. A narrower macro array, the one change the floorplan notes still
-named, is not open either: the four gaps between its columns hold 584 um2 of
-cells after the tree in ``route-8``, 171 um2 of them the repeaters of the
-buses that cross the array, which the bus plan needs every 50 um and which
-cannot stand over a macro; gaps of 4 um, the least the script allows, leave
-no row between the 2 um halos.
+named, is not open either: the four gaps beside its columns hold 584 um2 of
+cells after the tree in ``route-8``, at least 171 um2 of them repeaters
+inserted by wire length on the nets that cross the array, which the bus plan
+needs every 50 um and which cannot stand over a macro; gaps of 4 um, the
+least the script allows, leave no row between the 2 um halos.
