@@ -362,8 +362,23 @@ a region of 4.5 x 20 um for each port's H4 registers in the channel of its
 rights pair. With them the queue of port 0 lies mostly between x = 50 and
 170 um (30 to 210 um in route-6) and that of port 3 reaches the east edge.
 With the three changes below, setup after the tree went from -94.9 ps in
-route-6 to -33.4 ps in route-7. The wider east region remains the way out
-if the routed design still misses setup.
+route-6 to -33.4 ps in route-7.
+
+The routed design of route-8 then left its router's violations in one
+patch of the north channel above the first rights pair, where port 0's
+queue packs the cells to 80-100% after the tree. Eight trials against it
+are recorded in place-9 and place-10: a placement blockage and two keep-outs
+over the patch, the rights pairs swapped, cell padding, two global-route
+layer settings, the C3 stations of ports 0 and 1 moved east, their H4
+regions lower, and the array shifted south to give the north channel a sixth
+more height. None lowered the patch by more than a few percent after the
+tree; the placer fills the north channel to the same density whatever room
+it has, since port 0's queue lies on the line from its H4 registers to its
+east pins in the top band, and where a trial moved the density elsewhere it
+rose in the east region instead. The wider east region is not open either:
+the array's four gaps hold the repeaters of the nets that cross it, which
+the bus plan needs every 50 um and which cannot stand over a macro, and its
+columns leave no other room. The floorplan stands as below.
 
 - The H4 registers of ports 0 and 1 stand in the channel of the first rights
   pair, those of ports 2 and 3 in that of the second, each in its port's
