@@ -206,6 +206,42 @@ elsewhere. The detailed route lost 161 ps against the global route on the
 worst path, where ``route-6`` lost 50, which fits the detours that the
 packed north channel forces; the paths were not read one by one.
 
+The worst routed path, read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read later on the final database with its SPEF at SS (OpenROAD
+``report_checks``, the final stage's SDC, propagated clocks), the worst
+path runs from port 0's H3 register ``tables.h3_data[0]`` to its H4
+register ``east_rewrite.enq_dest[2]``, at -247.7 ps. It does not pass the
+north channel, so the sentence above guessed wrong: its cells stand between
+y = 31 and 96 um, in the west region, the gaps of the macro array and the
+first rights pair's channel, and it crosses the array one and a half times.
+
+=================================== ======== ===============================
+Part of the data path               Delay    Where
+=================================== ======== ===============================
+Clock to output of the H3 register  52 ps
+Seven buffers fanning the bit out   236 ps   from x = 58, y = 80 down the
+                                             gap at x = 81 to y = 31, then
+                                             east to x = 104
+Nine gates                          470 ps   two at x = 127, y = 46 (first
+                                             rights pair's channel), three
+                                             back west at x = 56, y = 47 to
+                                             49 (port 2's band of the west
+                                             region), the rest at x = 56 to
+                                             81, y = 62 to 96
+Six more buffers                    342 ps   between x = 56 and 105
+Last wire into the H4 register      20 ps    H4 region at x = 127 to 131
+=================================== ======== ===============================
+
+Thirteen buffers take 578 ps, more than half of the 1,119 ps, and four
+single-drive gates drive 17 to 27 fF of wire at 75 to 96 ps each (the
+AND3x1 at 197 ps of slew). The clocks nearly cancel: the H3 register is
+clocked at 387 ps, the H4 register at 372 ps. The cone of port 0's H4
+register thus has cells placed in port 2's band of the west region and at
+the bottom of the first rights pair's channel, about 60 um from its own
+band; why the placer put them there was not traced.
+
 The register clock arrivals were dumped again on the routed parasitics:
 
 =================================== ============ ============ ============
