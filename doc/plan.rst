@@ -527,11 +527,12 @@ costs about a quarter more delay per mm than the optimum, which is small
 against the cycle (a full crossing of 288 um is about 250 ps), and keeps each
 hop's slew under 40 ps, so that a routed detour of twice the length still
 stays near 100 ps. The flow inserts the repeaters after the clock tree by
-wire length, and no later repair removes a buffer. They are inserted every
-40 um, a fifth inside the planned spacing: inserted at 50 um in ``route-8``,
-five segments came out of the later repairs and legalizations with hops of
-50.1 to 58.9 um between a driver and its farthest load. The tighter
-insertion has not yet run in a full route.
+wire length, and no later repair removes a buffer. Inserted at 50 um in
+``route-8``, five segments came out of the later repairs and legalizations
+with hops of 50.1 to 58.9 um between a driver and its farthest load.
+Inserting every 40 um instead (``route-10``) took 48% more buffers on the
+same placement and left setup after the tree at -68.8 ps in place of
+-33.4 ps, so the insertion stays at 50 um and those hops stay open.
 
 Power grid and IR drop
 ----------------------

@@ -334,14 +334,17 @@ set_false_path -setup -from [get_ports scan_en]
 # REPEATERS BY DISTANCE
 # The bus plan puts a repeater at least every 50 um on the long header and
 # completion buses, and placement alone left hops of up to 213 um. Every
-# signal net is buffered here every 40 um, ahead of timing repair: buffered
-# at 50 um in route-8, five bus segments came out of the later repairs and
-# legalizations with hops of 50.1 to 58.9 um.
+# signal net longer than that is buffered here, ahead of timing repair.
+# Buffered at 50 um in route-8, five bus segments came out of the later
+# repairs and legalizations with hops of 50.1 to 58.9 um. Buffered at 40 um
+# (route-10), the same placement took 10,025 buffers on 5,939 nets in place
+# of 6,784 on 4,537, and setup after the tree's repair ended at -68.8 ps
+# (TNS -17,078 ps) in place of -33.4 ps (-3,436 ps), so 50 um stands.
 # Slew and capacitance are repaired with a margin of a fifth, since routed
 # nets came out slower than their estimates: at global route in cts-4 the
 # worst path passed a BUFx2 driving 12 loads at 171 ps, and the routed scan
 # enables reached 0.74 ns against the limit of 0.32.
-repair_design -max_wire_length 40 -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 50 -slew_margin 20 -cap_margin 20
 
 # Uncapped, setup repair cycled through the same endpoints for over 15
 # minutes without gain. With this cap it ends in about 9. It removes no

@@ -80,7 +80,7 @@ Every failing sign-off item of `signoff-7`, and each own check that fails, has a
 - Routing: `route-8` ended with 345 router violations after 16 rounds (28 in `route-6`), 331 in the packed north-channel patch; its detailed route took 4 h 24 min at 39.9 GB. The sign-off command counts 313, all in the north channel (`signoff-7`), and finds 19 deck markers and 36 shorts there.
 - Electrical: `signoff-7` finds 86 pins over the slew limit (up to 0.79 ns) and one register output over its capacitance. The global route already shows the slew misses (87 pins up to 406 ps in `grt-11c`), so the step after global routing now repairs slew and capacitance before hold (`post_global_route.tcl`); on `grt-11c` that cleared all of them with 30 buffers and no setup change. It has not yet run in a full route, so its effect on the routed misses is not known.
 - Clocks: the 5th to 95th percentile spread of the register clock arrivals is 83.1 ps after the tree, 84.0 ps at global route and 83.5 ps routed in `route-8`, over the 60 ps of the skew budget; the estimate holds, the tree itself is what is too wide.
-- The bus plan check fails 9 of 100 items on `route-8`'s final database: hops of 50.1 to 58.9 um on five segments, and setup into the four east header stations of -6.6 to -114.9 ps. The plan first named only the horizontal layers, and six segments had 75 to 88% of their wire on them; it now plans their vertical runs on M5, and they have 97 to 100% on the planned layers (15 fails against the first plan, 22 on `route-6`). The repeaters are now inserted every 40 um for the planned 50, which has not yet run in a full route.
+- The bus plan check fails 9 of 100 items on `route-8`'s final database: hops of 50.1 to 58.9 um on five segments, and setup into the four east header stations of -6.6 to -114.9 ps. The plan first named only the horizontal layers, and six segments had 75 to 88% of their wire on them; it now plans their vertical runs on M5, and they have 97 to 100% on the planned layers (15 fails against the first plan, 22 on `route-6`). Inserting the repeaters every 40 um for the planned 50 cost 35 ps of setup after the tree in `route-10`, so they stay at 50 um.
 - The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
