@@ -389,6 +389,16 @@ columns leave no other room. The floorplan stands as below.
 - Each clock gate keeps four sites free on either side. The sixteen entry
   gates of a queue stacked in a few square microns, where half of the
   router's violations of route-6 lay.
+- Port 0's rights table stands upside down (R180), its pins still facing
+  the channel. A rights table's read data leaves on the lower 37 um of its
+  84 um pin edge, which for port 0, at the top, is the height of ports 2
+  and 3. Upright, the cone of port 0's H4 registers had 45% of its cells in
+  the three lower bands after global placement, and the worst routed path
+  of route-8 crossed the array one and a half times through port 2's band.
+  Turned, the cone kept 86% of its cells in port 0's band, and setup at
+  global route went from -221.4 to -40.5 ps (run record place-10). The
+  table's address pins then stand at the bottom of the array, which the
+  address path of H3 can afford: it had 295 ps of setup slack in route-8.
 
 The macro array leaves about 29 um above and below it, which gives two bus
 channels of about 25 um after the edge rows. They carry the header and

@@ -98,12 +98,19 @@ foreach {west_port east_port row} {0 1 0 2 3 1} {
 
 # RIGHTS TABLES
 # Two back-to-back pairs, each pair's pins facing its shared channel, which
-# holds the column selects and the write staging.
+# holds the column selects and the write staging. A rights table's read
+# data leaves on the lower 37 um of its pin edge. Port 0's table is turned
+# upside down (R180, pins still facing the channel), so that its read data
+# leaves at the height of port 0's band and H4 region. Upright, the cone of
+# its H4 registers had 45% of its cells in the three lower bands after
+# global placement, and the worst path crossed the array one and a half
+# times (route-8). Turned, the cone kept 86% in its band, and setup at
+# global route went from -221.4 to -40.5 ps (place-10e).
 set x [expr {$x + 2 * $bus_width + $gap}]
 set y [expr {$array_bottom + ($array_height - $rights_height) / 2.0}]
 set rights_channels {}
 foreach {west_port east_port} {0 1 2 3} {
-  place_at [dict get $rights $west_port] $x $y MY
+  place_at [dict get $rights $west_port] $x $y [expr {$west_port == 0 ? "R180" : "MY"}]
   set east_left [expr {ceil(($x + $rights_width + $channel) / $site_width - 1e-6) * $site_width}]
   place_at [dict get $rights $east_port] $east_left $y R0
   lappend rights_channels [expr {$east_left - $channel / 2.0}]
