@@ -366,7 +366,7 @@ route-6 to -33.4 ps in route-7.
 
 The routed design of route-8 then left its router's violations in one
 patch of the north channel above the first rights pair, where port 0's
-queue packs the cells to 80-100% after the tree. Eight trials against it
+queue packs the cells to 80-100% after the tree. The trials against it
 are recorded in place-9 and place-10: a placement blockage and two keep-outs
 over the patch, the rights pairs swapped, cell padding, two global-route
 layer settings, the C3 stations of ports 0 and 1 moved east, their H4

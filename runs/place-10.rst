@@ -153,12 +153,72 @@ stand at 74 to 87% between x = 70 and 130 um after the tree, as before; the
 east region gained new squares over 95% (x = 220 to 240 um). Setup after
 the tree is twice as far off. Not adopted, and not routed.
 
+Port 0's rights table upside down (place-10e)
+---------------------------------------------
+
+Read on ``route-8``'s final database, the worst path's cone has cells at
+the bottom of the first rights pair's channel and in port 2's band of the
+west region (``route-8``, "The worst routed path, read"). The rights
+table's read data pins, ``rd_out``, stand on the lower 37 um of its 84 um
+pin edge (its LEF), so port 0's read data, at the top of the die, leaves at
+the height of ports 2 and 3; its address pins stand at the top. In this
+trial port 0's table was turned upside down (R180 in place of MY), its pins
+still facing the channel, so that the read data leaves at y = 79 to 115 um,
+beside port 0's band and its H4 region, and the address enters at the
+bottom. Nothing else changed (``floorplan.tcl``, one line), built at commit
+``28baa85``.
+
+The fan-in cone of each port's H4 registers, traced from their data pins
+through logic up to registers and macros, by the band of the core its cells
+stand in after global placement:
+
+====== ================================ ================================
+Port   ``route-8``: cells, share in     ``place-10e``: cells, share in
+       the port's own band              the port's own band
+====== ================================ ================================
+0      694, 55% (112 in port 3's band)  716, 86% (none in port 3's band)
+1      739, 63%                         692, 63%
+2      803, 85%                         795, 89%
+3      794, 85%                         779, 91%
+====== ================================ ================================
+
+=================================== ============== ==============
+Figure                              ``route-8``    ``place-10e``
+=================================== ============== ==============
+Placement repair, setup start       -187.7 ps      -228.2 ps
+After the tree, setup WNS           -33.4 ps       -15.6 ps
+After the tree, setup TNS           -3,436 ps      -654 ps
+Failing setup endpoints, tree       301            104
+After the tree, hold SS / FF        9.5 / -2.6 ps  10.0 / -1.3 ps
+Patch box after the tree            582 um2        512 um2
+Global route overflow               1              0
+Global route demand, all layers     2,177,285      2,064,215
+Setup WNS at global route           -221.4 ps      -40.5 ps
+Setup TNS at global route           -62,719 ps     -4,902 ps
+Failing setup endpoints             1,545          435
+Hold WNS SS / FF before repair      -33.8 / -61.7  -9.1 / -18.2 ps
+Hold WNS SS / FF after repair       20.8 / 5.0 ps  15.2 / 5.0 ps
+Hold buffers of that repair         282            213
+=================================== ============== ==============
+
+The worst setup slack into each port's H4 registers at global route, after
+the hold repair, went from -221.4, -89.1, -159.2 and -126.4 ps (ports 0 to
+3) to -30.7, -14.3, -4.4 and -0.3 ps, and from port 0's rights read data
+from -188.2 to -30.7 ps. Ports 2 and 3 gained as much as port 0: port 0's
+stray cells had stood in their bands and their channel. The address pins of
+port 0's table now stand at the bottom; the worst setup slack into them at
+global route went from 336.0 to 299.8 ps. The change is adopted (commit
+``761042b``). A detailed route of this trial was started for its first
+rounds; the next full route decides the routing figures.
+
 What the trials show
 --------------------
 
-Together with ``place-9`` these are eight trials against one patch: a
-blockage, two keep-outs, a swap of rights pairs, cell padding, two global
-route settings, moved C3 stations, lower H4 regions and a taller channel.
+Leaving aside ``place-10e``, which was aimed at the timing and lowered the
+patch box after the tree by 12%, these and the trials of ``place-9`` tried
+a blockage, two keep-outs, a swap of rights pairs, cell padding, two global
+route settings, moved C3 stations, lower H4 regions and a taller channel
+against one patch.
 None lowered the patch after the tree by more than a few percent, and each
 that moved the density moved it to another square of the same height or
 into the east region, where ``route-9t`` routed worse than ``route-8``. The

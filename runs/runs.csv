@@ -60,3 +60,5 @@ place-10b,4e7df1f with the C3 stations of ports 0 and 1 at x = 0.62,clock tree a
 place-10c,4e7df1f with the H4 regions of ports 0 and 1 at y = 0.620 and 0.480,global placement (stopped),,,,not run,not run,,,,,place-10.rst
 place-10d,0efbf32 with the macro array 4.32 um further south,clock tree and repair,-69.3,-17809.4,3.0,not run,not run,,,,,place-10.rst
 route-10,9c43d8f (repeaters every 40 um),clock tree and repair (stopped in global route),-68.8,-17077.6,-1.9,not run,not run,,,,,route-10.rst
+place-10e,761042b (port 0's rights table upside down),clock tree and repair,-15.6,-654.4,-1.3,not run,not run,,,,,place-10.rst
+grt-13e,761042b (port 0's rights table upside down),global route and hold repair,-40.5,-4883.8,5.0,0,not run,26035,64,,,place-10.rst
