@@ -208,8 +208,17 @@ from -188.2 to -30.7 ps. Ports 2 and 3 gained as much as port 0: port 0's
 stray cells had stood in their bands and their channel. The address pins of
 port 0's table now stand at the bottom; the worst setup slack into them at
 global route went from 336.0 to 299.8 ps. The change is adopted (commit
-``761042b``). A detailed route of this trial was started for its first
-rounds; the next full route decides the routing figures.
+``761042b``).
+
+Its detailed route ran on 10 threads from 03:07, as ``route-8``'s did, with
+a CI run beside it for its first half hour. Its first round ended with
+64,792 violations in 25.1 min, against 72,950 in 27.6 min for ``route-8``
+and 73,321 for ``route-11`` (11% fewer), at 34.3 GB. Its second round
+ended with 17,206 in 29.9 min, against 23,756 in 36.1 min for ``route-8``
+and 23,819 for ``route-11`` (28% fewer), at 36.2 GB. The run was then
+stopped, in its third round, before the end of the session, so its final
+violations and routed timing are not known, nor where its violations lay;
+the next full route decides them.
 
 What the trials show
 --------------------

@@ -63,3 +63,4 @@ route-10,9c43d8f (repeaters every 40 um),clock tree and repair (stopped in globa
 place-10e,761042b (port 0's rights table upside down),clock tree and repair,-15.6,-654.4,-1.3,not run,not run,,,,,place-10.rst
 grt-13e,761042b (port 0's rights table upside down),global route and hold repair,-40.5,-4883.8,5.0,0,not run,26035,64,,,place-10.rst
 route-11,28baa85 (clean clone),detailed route (stopped in its third round),-221.4,-64015.5,2.4,1,23819 after 2 rounds,,,,2,route-10.rst
+route-12t,761042b (port 0's rights table upside down),detailed route (stopped in its third round),,,,0,17206 after 2 rounds,,,,2,place-10.rst

@@ -75,7 +75,7 @@ Every failing sign-off item of `signoff-7`, and each own check that fails, has a
 
 - A clean clone of `761042b` passed CI in 28 min 52 s, but with a detailed route on 10 threads running beside it, so that figure says nothing of CI's own time. CI took 19 min 55 s on a clean clone of `b3a7f8f` with nothing else running, against the aim of 20, now that the checks on the legalized placement run side by side (22 min 29 s on `4886463` with them one after another; 33 min 20 s on `cd18af5` with the sign-off checks after the flow). The flow through legalization is most of it: in that run Yosys took 1 min 34 s, global placement 8 min 53 s on 8 threads (the placer keeps about two busy), the repair after it 2 min 55 s and legalization 2 min 57 s. The margin is small, and a busier machine goes over.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`). Three more trials against route-8's north-channel patch (`runs/place-9.rst`): a placement blockage over the first rights pair's mouth makes global placement diverge; keep-outs of fixed decaps there move the packing around them (up to 96% after the tree) and time worse; and the outer ports' rights tables in the second pair spread port 0's queue east (the channel at 82% at most after the tree, hold met at global route), but its detailed route left 18 to 113% more violations than route-8's in each of its first five rounds and was stopped. None is adopted. Five more trials (`runs/place-10.rst`) changed the placement rather than blocking it: one site of padding on every cell, the C3 stations of ports 0 and 1 moved east, the H4 regions of ports 0 and 1 lower in their channel, and the macro array shifted 4.32 um south to make the north channel a sixth taller; and two global-route settings that leave the lower layers more room overflowed. None lowered the patch by more than a few percent after the tree: port 0's queue lies on the line from its H4 registers to its east pins in the top band, and the placer fills the north channel to the same density whatever room it has. A narrower array is not open either, since its gaps hold the repeaters of the nets that cross it. The routing, LVS and DRC misses stay in `signoff/pending` with the figures of `signoff-7` and this cause.
-- Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6` and `signoff-7`). Its worst routed path, read on that database, crosses the macro array one and a half times: port 0's rights table sent its read data out at the height of ports 2 and 3, and 45% of the cone of port 0's H4 registers stood in the lower bands. With that table turned upside down (commit `761042b`, trial `place-10e` in `runs/place-10.rst`, same synthesis) the cone keeps 86% in its band, setup after the tree is -15.6 ps (-33.4 before) and at global route -40.5 ps (-221.4 before, TNS -4,902 against -62,719 ps) with no overflow and hold met at FF after its repair. No route of it has finished yet, so the routed and sign-off figures are still `route-8`'s. The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
+- Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6` and `signoff-7`). Its worst routed path, read on that database, crosses the macro array one and a half times: port 0's rights table sent its read data out at the height of ports 2 and 3, and 45% of the cone of port 0's H4 registers stood in the lower bands. With that table turned upside down (commit `761042b`, trial `place-10e` in `runs/place-10.rst`, same synthesis) the cone keeps 86% in its band, setup after the tree is -15.6 ps (-33.4 before) and at global route -40.5 ps (-221.4 before, TNS -4,902 against -62,719 ps) with no overflow and hold met at FF after its repair. Its detailed route left 11% and 28% fewer violations than `route-8`'s after its first two rounds and was stopped at the end of the session; no route of it has finished, so the routed and sign-off figures are still `route-8`'s. The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
 - The ECO stage cannot add cells. Its routing ran out of memory up to `route-7` because it extracted before routing, which broke the wires. A trial on `route-8` (`make eco-trial`, not read by the final stage) repaired hold and, by estimate, setup to -48.6 ps with 1,307 changed cells, routed their 3,342 nets with every other net held as special wiring (1,977 violations after 15 rounds, 32 GB, 70 min) and copied the wires back. Routed, setup fell to -997.8 ps at SS, because rerouted nets detoured round the held wiring (one from 60.6 to 658.1 um), and the router's markers grew fourfold in the channels. It is not adopted (`runs/route-8.rst`, "ECO trials with new cells").
 - Routing: `route-8` ended with 345 router violations after 16 rounds (28 in `route-6`), 331 in the packed north-channel patch; its detailed route took 4 h 24 min at 39.9 GB. The sign-off command counts 313, all in the north channel (`signoff-7`), and finds 19 deck markers and 36 shorts there.
 - Electrical: `signoff-7` finds 86 pins over the slew limit (up to 0.79 ns) and one register output over its capacitance. The global route already shows the slew misses (87 pins up to 406 ps in `grt-11c`), so the step after global routing now repairs slew and capacitance before hold (`post_global_route.tcl`); on `grt-11c` that cleared all of them with 30 buffers and no setup change. It has not yet run in a full route, so its effect on the routed misses is not known.
