@@ -53,6 +53,7 @@ module agent_port
   logic [PBR_W-1:0] host_id;
   logic tracker_enable;
   logic commit;
+  logic configured;
   logic drop_pulse;
   logic generation;
 
@@ -70,6 +71,7 @@ module agent_port
     .host_id(host_id),
     .tracker_enable(tracker_enable),
     .commit(commit),
+    .configured(configured),
     .drop_pulse(drop_pulse),
     .generation(generation)
   );
@@ -96,7 +98,6 @@ module agent_port
     .cfg_rdata(pipeline_rdata),
     .commit(commit),
     .agent_id(agent_id),
-    .host_id(host_id),
     .credit_hold(credit_hold),
     .enq_valid(enq_valid),
     .enq_data(enq_data),
@@ -119,6 +120,8 @@ module agent_port
     .enq_dest(enq_dest),
     .enq_flags(enq_flags),
     .agent_id(agent_id),
+    .host_id(host_id),
+    .configured(configured),
     .east_credit(east_hdr_credit),
     .credit_hold(credit_hold),
     .tracker_ready(tracker_ready),

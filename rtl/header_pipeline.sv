@@ -16,7 +16,6 @@ module header_pipeline #(
   output logic [31:0]  cfg_rdata,
   input  logic         commit,
   input  logic [11:0]  agent_id,
-  input  logic [11:0]  host_id,
   output logic         credit_hold,
   output logic         enq_valid,
   output logic [159:0] enq_data,
@@ -98,6 +97,13 @@ module header_pipeline #(
     .table_read_data   (table_read_data),
     .h3_bubble         (h3_bubble)
   );
+
+  // DECODER COUNT
+  // Decoder numbers select target table rows with three bits, and the table
+  // holds rows for 8 decoders, so a count outside 4 to 8 fails elaboration.
+  if (DECODERS < 4 || DECODERS > 8) begin : g_decoders_out_of_range
+    $fatal(1, "DECODERS is %0d; the RTL supports 4 to 8", DECODERS);
+  end
 
   // H1 DECODERS
   for (genvar d = 0; d < DECODERS; d++) begin : decoder
@@ -194,7 +200,6 @@ module header_pipeline #(
     .rst           (rst),
     .scan_en       (scan_en),
     .agent_id      (agent_id),
-    .host_id       (host_id),
     .h3_valid      (h3_valid),
     .h3_data       (h3_data),
     .h3_miss       (h3_miss),

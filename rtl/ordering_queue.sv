@@ -11,6 +11,8 @@ module ordering_queue
   input  logic [PBR_W-1:0]     enq_dest,
   input  logic [3:0]           enq_flags,
   input  logic [PBR_W-1:0]     agent_id,
+  input  logic [PBR_W-1:0]     host_id,
+  input  logic                 configured,
 
   input  logic [3:0]           east_credit,
   input  logic                 credit_hold,
@@ -202,11 +204,13 @@ module ordering_queue
   end
 
   // DEPARTURE MUX
-  // The source and tag of a header that is rewritten are masked in a second
-  // mux, so that the rewrite adds a single gate after the select.
+  // The dest, source and tag of a header that is rewritten are masked in a
+  // second mux, so that the rewrite adds a single gate after the select. A
+  // redirected header takes HOST_ID and AGENT_ID here, as it departs.
   logic [ENTRIES-1:0]   keep_source;
   logic [ENTRIES-1:0]   keep_tag;
   logic [PAYLOAD_W-1:0] depart_payload;
+  logic [PBR_W-1:0]     kept_dest;
   logic [PBR_W-1:0]     kept_source;
   logic [TAG_W-1:0]     kept_tag;
   logic [HDR_W-1:0]     depart_data;
@@ -216,10 +220,12 @@ module ordering_queue
 
   always_comb begin
     depart_payload = '0;
+    kept_dest      = '0;
     kept_source    = '0;
     kept_tag       = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       depart_payload |= {PAYLOAD_W{depart_select[i]}} & payload[i];
+      kept_dest      |= {PBR_W{keep_source[i]}} & payload[i][DEST_LO +: PBR_W];
       kept_source    |= {PBR_W{keep_source[i]}} & payload[i][HDR_SRC_LO +: PBR_W];
       kept_tag       |= {TAG_W{keep_tag[i]}} & payload[i][HDR_TAG_LO +: TAG_W];
     end
@@ -268,19 +274,27 @@ module ordering_queue
 
   always_ff @(posedge clk) begin
     east_data  <= east_data_next;
-    east_dest  <= depart_payload[DEST_LO +: PBR_W];
+    east_dest  <= kept_dest | (depart_redirected ? host_id : '0);
     east_flags <= depart_payload[FLAGS_LO +: 4];
   end
 
   // INITIAL CREDIT GRANT
+  // The credits go out once CREDIT_WAIT_CYCLES have passed since the release
+  // and the port is configured, so that no header arrives before HOST_ID,
+  // AGENT_ID and the decoders are set. The count stops one short of the
+  // dedicated grant until then.
   logic [3:0] wait_count;
+  logic       wait_advance;
   logic       grant_dedicated;
   logic       grant_shared;
+
+  assign wait_advance = wait_count != 4'(CREDIT_WAIT_CYCLES + 1)
+                        && (configured || wait_count != 4'(CREDIT_WAIT_CYCLES - 2));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_count <= 4'd0;
-    end else if (wait_count != 4'(CREDIT_WAIT_CYCLES + 1)) begin
+    end else if (wait_advance) begin
       wait_count <= wait_count + 4'd1;
     end
   end

@@ -19,6 +19,7 @@ module port_registers
   output logic [11:0] host_id,
   output logic        tracker_enable,
   output logic        commit,
+  output logic        configured,
 
   // STATUS
   input  logic        drop_pulse,
@@ -82,6 +83,30 @@ module port_registers
         tracker_enable <= cfg_wdata[0];
       end
       commit <= write_control & cfg_wdata[1];
+    end
+  end
+
+  // CONFIGURED
+  // Set by the first commit after a core reset that follows writes of both
+  // AGENT_ID and HOST_ID. The west credits wait for it.
+  logic agent_written;
+  logic host_written;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      agent_written <= 1'b0;
+      host_written  <= 1'b0;
+      configured    <= 1'b0;
+    end else begin
+      if (write_agent) begin
+        agent_written <= 1'b1;
+      end
+      if (write_host) begin
+        host_written <= 1'b1;
+      end
+      if (commit & agent_written & host_written) begin
+        configured <= 1'b1;
+      end
     end
   end
 

@@ -27,19 +27,24 @@ module redirect_tracker
   localparam int GROUP_W = TRACKER_ENTRIES / GROUPS;
 
   // GENERATION
-  // The generation survives a core reset alone, which toggles it in its first
-  // cycle. A reset of both domains, as at power-on, clears it, which is safe
+  // The generation survives a core reset alone, which toggles it once, at the
+  // second rising edge after the reset asserts. The reset asserts at any
+  // point of a cycle, so only rst_q samples it; the toggle is taken from the
+  // rising edge of rst_q, which both rst_qq and generation sample as a timed
+  // signal. A reset of both domains, as at power-on, clears it, which is safe
   // because the tracker then stays disabled until stale completions are gone.
   logic rst_q;
+  logic rst_qq;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst;
+    rst_q  <= rst;
+    rst_qq <= rst_q;
   end
 
   always_ff @(posedge clk) begin
     if (generation_clear) begin
       generation <= 1'b0;
-    end else if (rst & ~rst_q) begin
+    end else if (rst_q & ~rst_qq) begin
       generation <= ~generation;
     end
   end

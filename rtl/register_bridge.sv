@@ -89,14 +89,22 @@ module register_bridge (
     .data_out (request_seen)
   );
 
+  // The core reset asserts at any point of a cycle, so launch and finish take
+  // a registered copy of it, which every flop that they load samples alike.
+  logic core_rst_q;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_q <= core_rst;
+  end
+
   // After a mgmt reset the request synchronizer may still hold the request of
   // the dropped access, so the core half waits for it to read low first. An
   // access left in the network by that reset still holds the network, and the
   // next launch waits for its done.
-  assign launch = request_seen & ~waiting_low & ~busy & ~core_ack & ~outstanding & ~core_rst;
+  assign launch = request_seen & ~waiting_low & ~busy & ~core_ack & ~outstanding & ~core_rst_q;
 
   // A core reset drops the access in the network, so it ends here with data 0.
-  assign finish = busy & (access_done | core_rst);
+  assign finish = busy & (access_done | core_rst_q);
 
   always_ff @(posedge core_clk) begin
     if (bridge_rst) begin

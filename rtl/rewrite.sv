@@ -5,7 +5,6 @@ module rewrite (
   input  logic         scan_en,
 
   input  logic [11:0]  agent_id,
-  input  logic [11:0]  host_id,
 
   input  logic         h3_valid,
   input  logic [159:0] h3_data,
@@ -68,7 +67,7 @@ module rewrite (
 
   always_ff @(posedge h4_clk) begin
     enq_data  <= data;
-    enq_dest  <= redirect ? host_id : h3_target;
+    enq_dest  <= h3_target;
     enq_flags <= flags;
   end
 

@@ -146,6 +146,9 @@ module quad_agent_tb;
   int     next_seq     [PORTS];
   int     refill_mode  [PORTS];  // 0 none, 1 forwarded vectors, 2 every vector
   longint first_credit_cycle [PORTS];
+  bit     agent_written      [PORTS];  // written since the last core reset
+  bit     host_written       [PORTS];
+  longint configure_cycle    [PORTS];  // request of the configuring commit, or -1
   longint first_send_cycle   [PORTS];
 
   // HEADERS IN FLIGHT
@@ -453,6 +456,9 @@ module quad_agent_tb;
       generation[p] = ~generation[p];
       tracker_on[p] = 1'b0;
       agent_id[p] = '0;
+      agent_written[p] = 1'b0;
+      host_written[p] = 1'b0;
+      configure_cycle[p] = -1;
       next_hdr_valid[p] = 1'b0;
       next_xbar_credit[p] = '0;
       next_cpl_valid[p] = 1'b0;
@@ -757,9 +763,13 @@ module quad_agent_tb;
         owed_shared[p]--;
       shared_held[p]++;
     end
+    // The first west credit waits for the commit that configures the port,
+    // and for CREDIT_WAIT_CYCLES after the release.
     if (west_hdr_credit[p] !== 5'b0 && first_credit_cycle[p] < 0) begin
       first_credit_cycle[p] = cycle;
-      if (cycle < reset_release_cycle + CREDIT_WAIT_CYCLES || cycle > reset_release_cycle + CREDIT_WAIT_CYCLES + 8)
+      if (configure_cycle[p] < 0)
+        fail($sformatf("port %0d: west credit before the port was configured", p));
+      if (cycle < reset_release_cycle + CREDIT_WAIT_CYCLES)
         fail($sformatf("port %0d: first west credit %0d cycles after the reset release", p,
                        cycle - reset_release_cycle));
     end
@@ -1042,8 +1052,10 @@ module quad_agent_tb;
     int  waited;
     int  port;
     real start;
+    bit  configuring;
 
     rdata = '0;
+    configuring = 1'b0;
     elapsed_ns = 0.0;
     port = int'(address[15:14]);
     if (!immediate)
@@ -1056,6 +1068,15 @@ module quad_agent_tb;
     reg_wdata = wdata;
     if (write && address[13:0] == {SPACE_PORT, REG_CONTROL} && wdata[0])
       tracker_on[port] = 1'b1;
+    if (write && address[13:0] == {SPACE_PORT, REG_AGENT_ID})
+      agent_written[port] = 1'b1;
+    if (write && address[13:0] == {SPACE_PORT, REG_HOST_ID})
+      host_written[port] = 1'b1;
+    if (write && address[13:0] == {SPACE_PORT, REG_CONTROL} && wdata[1] && agent_written[port]
+        && host_written[port] && configure_cycle[port] < 0) begin
+      configure_cycle[port] = cycle;
+      configuring = 1'b1;
+    end
     start = $realtime;
 
     waited = 0;
@@ -1072,6 +1093,8 @@ module quad_agent_tb;
     end
     elapsed_ns = $realtime - start;
     rdata = reg_rdata;
+    if (configuring && first_credit_cycle[port] < 0 && !partner_reset)
+      fail($sformatf("port %0d: no west credit by the acknowledge of the configuring commit", port));
     if (write && address[13:0] == {SPACE_PORT, REG_AGENT_ID})
       agent_id[port] = wdata[11:0];
     if (write && address[13:0] == {SPACE_PORT, REG_CONTROL} && !wdata[0])
