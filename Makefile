@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint bench cases model synth floorplan legal-place place signoff-early signoff-ci ci-flow signoff signoff-run clean
+.PHONY: all test lint decoder-range bench cases model synth floorplan legal-place place signoff-early signoff-ci ci-flow signoff signoff-run clean
 
 all: place
 
@@ -14,10 +14,31 @@ all: place
 -include tb/own.mk
 
 # CHECKS RUN BY CI
+LINT = verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+  --top-module quad_agent tb/lint.vlt rtl/agent_pkg.sv $(filter-out rtl/agent_pkg.sv,$(wildcard rtl/*.sv)) \
+  macros/*.sv $$(bash tb/kit_models.sh build/kit)
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-	  --top-module quad_agent tb/lint.vlt rtl/agent_pkg.sv $(filter-out rtl/agent_pkg.sv,$(wildcard rtl/*.sv)) \
-	  macros/*.sv $$(bash tb/kit_models.sh build/kit)
+	$(LINT)
+
+# DECODER COUNT
+# The RTL supports 4 to 8 decoders a port. Elaboration must stop, naming the
+# count, for 3, 9 and 12, and pass for 4 and 8.
+DECODER_RANGE_DIR := build/decoder-range
+decoder-range:
+	@mkdir -p $(DECODER_RANGE_DIR)
+	@status=0; \
+	for count in 3 4 8 9 12; do \
+	  log=$(DECODER_RANGE_DIR)/decoders_$$count.log; \
+	  $(LINT) -GDECODERS=$$count > $$log 2>&1; rc=$$?; \
+	  if [ $$count -ge 4 ] && [ $$count -le 8 ]; then \
+	    if [ $$rc = 0 ]; then echo "DECODERS=$$count: elaborates"; \
+	    else echo "DECODERS=$$count: FAIL, does not elaborate"; status=1; fi; \
+	  elif [ $$rc != 0 ] && grep -q "DECODERS is $$count; the RTL supports 4 to 8" $$log; then \
+	    echo "DECODERS=$$count: stopped at elaboration"; \
+	  else echo "DECODERS=$$count: FAIL, not stopped at elaboration"; status=1; fi; \
+	done; \
+	exit $$status
 
 signoff-ci:
 	signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff-ci
@@ -38,7 +59,7 @@ ci-flow: legal-place
 # The sign-off checks run beside the flow, on the cores that its eight
 # threads leave.
 CI_SIGNOFF_CORES = 6
-test: lint
+test: lint decoder-range
 	$(MAKE) -j2 signoff-ci ci-flow
 
 # FULL SIGN-OFF

@@ -101,11 +101,12 @@ Bench runs are named by their test, and runs records by their title.
      - Above 8 decoders the target tables become 256x64, and four of them in a
        column are 168 um tall against a macro array of 86 um.
      - medium
-     - Above 8 decoders the target tables stand in two pairs like the bus
-       tables.
-     - The floorplan check script (``flow/scripts/check_floorplan.tcl``) at
-       the chosen count of 4 decoders, where the target tables stand in one
-       column. The two-pair arrangement above 8 decoders has not been run.
+     - Not built. The RTL supports 4 to 8 decoders, and elaboration stops at
+       any other count, so no 256x64 target table is used.
+     - ``make decoder-range``, which elaborates 3, 4, 8, 9 and 12 decoders,
+       and the floorplan check script (``flow/scripts/check_floorplan.tcl``)
+       at the chosen count of 4 decoders, where the target tables stand in one
+       column.
    * - DR-10
      - A fallback that latched the tracker address at the east pins needed the
        trackers within 30 um of the edge, but they sit about 50 um in. The

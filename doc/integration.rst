@@ -308,14 +308,17 @@ one domain". The top must keep these rules.
   ends of every channel, so that no partner keeps a credit across it.
 - The two ends of a channel leave reset at most 4 core cycles apart.
 - Every credit source waits 8 core cycles (``CREDIT_WAIT_CYCLES``) after its
-  own release before its first pulse. The agent sends its dedicated west
-  credits in cycle 8 and its 12 shared credits in cycles 9 to 20, where cycle
-  0 begins at the second rising edge of ``core_clk`` after the release, or
-  the third when the release falls close to an edge.
+  own release before its first pulse, where cycle 0 begins at the second
+  rising edge of ``core_clk`` after the release, or the third when the
+  release falls close to an edge.
+- The agent's west credits also wait for software to configure the port after
+  every core reset, power-on included: AGENT_ID, HOST_ID, the decoders and
+  their table rows, then a commit. The port controller sends nothing until
+  the credits come.
 - Software enables the tracker only once the longest completion lifetime has
   passed since a core reset.
 - After a mgmt reset ``reg_ack`` is 0, and an access may start in the first
-  mgmt cycle after the release.
+  mgmt cycle after ``mgmt_rst_n`` rises.
 
 Test mode and scan
 ------------------

@@ -156,6 +156,9 @@ redirected       right bit 0, or a miss        dest HOST_ID, source field
                                                (and decode miss on a miss)
 ================ ============================= ==================================
 
+A redirected header takes HOST_ID into its dest and AGENT_ID into its source
+field in the cycle in which it departs the ordering queue (H6 without
+contention), so it carries the values written last before it departs.
 A redirected non-posted header (class Req, RwD or NP) also takes a tracker
 entry E when it leaves, and its tag field becomes
 ``{9'b0, generation, E[5:0]}``. A redirected posted header keeps its tag and
@@ -176,7 +179,10 @@ Headers wait in a 16-entry ordering queue per port. A queued header may leave
 when all of these hold:
 
 - its class has a crossbar credit (one per ``east_hdrN_credit`` pulse, counted
-  from 0 after a core reset, at most 31 outstanding);
+  from 0 after a core reset). A pulse in cycle x lets a header depart in cycle
+  x + 2, so that it is valid at the east pins in cycle x + 3. The crossbar
+  gives at most 31 pulses of a class beyond the headers of that class that it
+  has received;
 - it is no NP with an older P queued on the same port;
 - it is no Req or P with an older redirected RwD or redirected P queued;
 - if it is a redirected non-posted header, a tracker entry is free and the
@@ -244,7 +250,9 @@ The handshake is four-phase. The master raises ``reg_req`` with the other
 inputs stable, the agent raises ``reg_ack``, the master lowers ``reg_req`` and
 the agent lowers ``reg_ack``. The master starts the next access only after
 ``reg_ack`` is low. Every address is acknowledged. An unmapped read returns 0
-and an unmapped write does nothing.
+and an unmapped write does nothing. Bits above a port or decoder register's
+field read 0 and ignore writes. An index with a bit set above those that its
+space lists is unmapped.
 
 Register spaces
 ~~~~~~~~~~~~~~~
@@ -275,12 +283,16 @@ The tables are single-ported SRAMs without a write mask. A write to target word
 write to target word 1 writes the whole row from the staging word and the data,
 and a write to rights word 3 writes the whole row from staging words 0 to 2 and
 the data. A bus-table write writes its row. A table read reads the row.
+The target staging word and the three rights staging words are separate
+registers, and their contents after a core reset are undefined.
 
 A table access rides an empty slot of the port's lookup pipeline. While it
 waits, the port holds back the west credit returns. The sender then runs out
 of credits, the first cycle without a west header carries the access, and the
 held credits go back afterwards, one per bit per cycle. Every register access
-is acknowledged within 60 core cycles plus the crossings, under any traffic.
+is acknowledged within 63 core cycles plus four mgmt cycles of ``reg_req``
+rising (60 core cycles in the core half, three to cross into it and four mgmt
+cycles back), under any traffic.
 
 Latency at the pins
 -------------------
@@ -356,40 +368,55 @@ Resets
 ------
 
 ``core_rst_n`` resets the core half of the agent and the partners' channel
-ends. While it is asserted, and until the agent's synchronized release, the
-agent ignores ``west_hdrN_valid``, ``east_cplN_valid`` and the credit inputs,
+ends. From the first rising edge of ``core_clk`` after ``core_rst_n`` falls
+until the agent's synchronized release, the agent ignores ``west_hdrN_valid``, ``east_cplN_valid`` and the credit inputs,
 and drives every valid and credit output low. After a core reset:
 
 - queues, tracker valid and first-response bits, crossbar credit counters,
-  DROPPED, port registers and decoder enables are cleared, and the tracker is
-  disabled;
-- the tracker generation bit toggles, so a completion for a request sent before
-  the reset does not match. A reset of both domains together, as at power-on,
-  clears it to 0 instead;
+  DROPPED, port registers and decoder enables, in both the shadow and the
+  active copy, are cleared, the tracker is disabled and the port is not
+  configured;
+- the tracker generation bit toggles once, at the second rising edge of
+  ``core_clk`` after ``core_rst_n`` falls, so a completion for a request sent
+  before the reset does not match. Resets of both domains that overlap, as at
+  power-on, clear it to 0 instead. Two resets that miss each other by less
+  than three core cycles may do either;
 - table contents and decoder bases, sizes and codes are kept, and are valid
   only if software rewrites them.
+
+Either reset may be as short as one cycle of its own clock.
 
 Cycle 0 is the first core cycle after the synchronized release. It begins at
 the second rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the
 third when the rise falls close to an edge.
 
-======== ====================================================================
-Cycle    Agent
-======== ====================================================================
-0        samples every channel input, so a header, a completion or a credit
-         pulse in this cycle is taken. Every valid and credit output is still
-         low
-8        one pulse on each of bits 0 to 3 of ``west_hdrN_credit``
-         (``CREDIT_WAIT_CYCLES``)
-9 to 20  one pulse per cycle on bit 4, the 12 shared credits
-======== ====================================================================
+A port hands out no west credit until it is configured, at power-on and after
+every core reset alike. It is configured by the first commit (a write of 1 to
+CONTROL bit 1) that follows writes of both AGENT_ID and HOST_ID since the
+reset, so software writes the IDs, the decoders and their table rows first and
+commits last. Cycle k is the cycle in which that commit reaches the port; a
+mgmt reset does not change whether a port is configured.
+
+=================== ==========================================================
+Cycle               Agent
+=================== ==========================================================
+0                   samples every channel input, so a header, a completion or
+                    a credit pulse in this cycle is taken. Every valid and
+                    credit output is still low
+c = max(8, k + 4)   one pulse on each of bits 0 to 3 of ``west_hdrN_credit``
+                    (8 is ``CREDIT_WAIT_CYCLES``)
+c + 1 to c + 12     one pulse per cycle on bit 4, the 12 shared credits
+=================== ==========================================================
 
 A waiting table access holds these pulses back like any other credit return.
 
 A register access cut by a core reset is acknowledged, and a read returns 0. A
-cut write may or may not have taken effect. An access that reaches the core
-half of the bridge while the core is in reset waits and is carried out from
-cycle 0 on.
+cut write may or may not have taken effect. An access is cut when the core
+half of the bridge does not hold its result by the first rising edge of
+``core_clk`` after ``core_rst_n`` falls; a read whose result it holds by then
+returns that result. An access that reaches the core half of the bridge at
+that edge is cut; one that reaches it later while the core is in reset waits
+and is carried out from cycle 0 on.
 
 The ends of each channel leave reset at most 4 core cycles apart, and every
 credit source waits 8 cycles after its own release before its first credit
@@ -399,26 +426,42 @@ reset, because a second reset brings the generation bit back to its old value.
 
 ``mgmt_rst_n`` resets the register port front end. Its synchronized copy in
 core resets the core half of the register bridge and drops an access in flight
-there. After release ``reg_ack`` is 0, and an access can start in the first
-mgmt cycle after release. Table contents, port registers and decoders are not
-affected by a mgmt reset.
+there. An access that has already left the bridge is still carried out, a
+table access in its port's next empty slot with the west credits held until
+then, so a write cut by a mgmt reset may or may not take effect. After the
+release ``reg_ack`` is 0, and an access can start in the first mgmt cycle
+after ``mgmt_rst_n`` rises. Table contents, port registers and decoders are
+not affected by a mgmt reset.
 
-Every bench run starts with both resets together, as at power-on. Each reset
-alone is covered as follows.
+Every bench run starts with both resets together, as at power-on. The reset
+cases are covered as follows.
 
 ============================ ============== =====================================
 Reset case                   Bench run      What the run does
 ============================ ============== =====================================
-core alone                   ``core_reset`` three core resets with ``mgmt_rst_n``
-                                            high, a register read cut by the first
+both at power-on             every run      no west credit before the commit that
+                                            configures the port, and every credit
+                                            by that commit's acknowledge
+core alone                   ``core_reset`` nine core resets with ``mgmt_rst_n``
+                                            high. A register read is cut by the
+                                            first and by each of six that fall at
+                                            0.02 to 0.98 of a cycle and 3 ps
+                                            before an edge, and the generation is
+                                            read after each
 core in mid-traffic          ``core_reset`` headers, completions and credits on
                                             every port, through the synchronizer
                                             and with it bypassed, and the state
-                                            after reset checked
+                                            after reset checked. A header sent
+                                            in reset leaves forwarded once the
+                                            port is configured, and a redirected
+                                            NP that waits for the tracker leaves
+                                            with the HOST_ID written meanwhile
 core, first cycle after      ``core_reset`` a crossbar credit in cycle 0 is taken
-                                            and one in the cycle before ignored,
-                                            and a register write that waits over
-                                            the reset lands from cycle 0 on
+                                            and one in the cycle before ignored;
+                                            with the synchronizers bypassed, one
+                                            two cycles sooner is taken. A
+                                            register write that waits over the
+                                            reset lands from cycle 0 on
 mgmt alone                   ``mgmt_reset`` two mgmt resets with ``core_rst_n`` high
 mgmt in mid-traffic          ``mgmt_reset`` a table write and a rights read cut
                                             under header traffic on every port

@@ -33,7 +33,8 @@ transfer, and any enabled transfer may come next.
 - One core reset can strike at any point. It clears the queue, credits,
   tracker valid bits and the enable, toggles the generation, and leaves every
   request sent before it with one completion still to come. The credits are
-  then granted again and software enables the tracker.
+  then granted again, in the agent once software has configured the port,
+  and software enables the tracker.
 
 ============================ ======================================
 Size                         Value

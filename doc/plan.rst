@@ -59,7 +59,8 @@ Unit                   Job
 ingress                West input register, issue into the lookup pipeline,
                        and the hold of west credit returns while a table
                        access waits for an empty slot.
-HDM decoders           ``DECODERS`` per port, 4 to 12. Each holds base, size,
+HDM decoders           ``DECODERS`` per port, 4 to 8; elaboration stops with
+                       any other count. Each holds base, size,
                        enable, ways code and granularity code as a shadow and
                        an active copy. A port-wide commit moves every shadow
                        copy to its active copy in one cycle.
@@ -69,13 +70,15 @@ decode select          Priority hit, capture of the hit decoder's settings,
 lookup                 Target, bus and rights table reads, selection of the
                        eight right bits and the rights check against the
                        request class.
-rewrite                Destination PBR ID, redirect to the port's HOST_ID with
-                       the source set to AGENT_ID, address field (DPA or the
-                       original HPA) and flags.
+rewrite                Destination PBR ID and the redirect decision, address
+                       field (DPA or the original HPA) and flags.
 ordering queue         Sixteen headers in age order, oldest eligible
-                       departure, crossbar credit counters per class, the
-                       redirect barrier and west credit returns to the pool
-                       that each header spent.
+                       departure, HOST_ID as the dest and AGENT_ID as the
+                       source of a redirected header as it departs, crossbar
+                       credit counters per class, the redirect barrier, the
+                       initial west credits once the port is configured, and
+                       west credit returns to the pool that each header
+                       spent.
 redirect tracker       64 valid bits and a free list in flops, saved source,
                        requester and tag in a 64x64 1R1W register file,
                        allocation and tag rewrite at departure, lookup and
@@ -157,7 +160,7 @@ against base and size with a 25-bit sum. The interleave granule is
   bits [51:28]. The lower 28 bits pass through.
 
 The row of the target table is ``decoder * 16 + way``, so 8 decoders fill the
-128 rows and more than 8 need a 256x64 macro. The settings of the hit decoder
+128 rows. The settings of the hit decoder
 are captured in H1 and travel with the header, so a commit that lands while the
 header is in the pipeline does not mix two settings in one route.
 
@@ -249,9 +252,19 @@ The outcome of each reset at the pins and in the registers is given in
   than cycle 9, while that end released by cycle 4. The four cycles of margin
   cover a synchronizer that releases one cycle late and a register on the
   credit path.
+- The agent's west credits also wait for the port to be configured: for the
+  first commit after a core reset that follows writes of AGENT_ID and
+  HOST_ID. Until then every decoder is disabled and the IDs are 0, so a
+  header taken earlier could only leave for a destination that software has
+  not set. A redirected header takes HOST_ID and AGENT_ID as it departs the
+  ordering queue, so one that waits there carries the values written last.
 - The tracker generation bit toggles at every core reset, so a completion for a
   request sent before the reset does not match a new entry. Two resets bring
   the bit back to its old value, so the tracker comes out of reset disabled.
+  The toggle is taken from the rising edge of a registered copy of the reset,
+  because the reset asserts at any point of a cycle and two flops that
+  sampled it directly could disagree; the register bridge ends an access cut
+  by a core reset on a registered copy for the same reason.
   Software sets CONTROL bit 0 only after the longest completion lifetime has
   passed. No entry exists before then, so no completion from before the resets
   can match. For the same reason a reset of both domains together, as at
@@ -269,7 +282,6 @@ Table                           Count Master                Size (um)    Wrapper
 =============================== ===== ===================== ============ =================
 peer rights 256x128             4     ``fakeram_256x128``   16.72 x 84.0 ``sram_256x128``
 target 128x64                   4     ``fakeram7_128x64``   16.72 x 21.6 ``sram_128x64``
-target 256x64, above 8 decoders 4     ``fakeram_256x64``    16.72 x 42.0 ``sram_256x64``
 bus number 256x32               4     ``fakeram7_256x32``   8.36 x 42.0  ``sram_256x32``
 redirect tracker 64x64 1R1W     4     ``fakeregfile_64x64`` 8.36 x 28.0  ``regfile_64x64``
 =============================== ===== ===================== ============ =================
@@ -288,7 +300,7 @@ about 62,000, because the four ordering queues alone hold about 11,000 flops,
 and a decoder costs about 450 cells. The rule is as follows.
 
 - The first synthesis counts the cells at 8 decoders.
-- ``DECODERS`` is then set within 4 to 12 to the value whose count comes nearest
+- ``DECODERS`` is then set within 4 to 8 to the value whose count comes nearest
   50,000. The first estimate leads us to expect 4.
 - If the count is still far from 50,000 at that value, the planned size is
   corrected. The design is neither padded nor cut.
@@ -326,8 +338,7 @@ about 60 um west, 150 um for the macro array and 80 um east.
   tables stand in one column facing west. The bus tables are stacked in two
   pairs, and the rights tables stand in two back-to-back pairs whose pins face a
   shared channel of about 10 um for the column selects and the write staging.
-  Above 8 decoders the 256x64 target tables stand in two pairs like the bus
-  tables. No macro is rotated by 90 degrees.
+  No macro is rotated by 90 degrees.
 - The four trackers are stacked at the west side of the east region with their
   pins facing east, one in each port band.
 - The east region holds the ordering queues, tracker control, completion input

@@ -12,7 +12,7 @@ $(BENCH_DIR)/kit/kit_seq_models.v: tb/kit_models.sh
 	FLOW_HOME=$(FLOW_HOME) bash tb/kit_models.sh $(BENCH_DIR)/kit
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB) $(BENCH_DIR)/kit/kit_seq_models.v
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module quad_agent_tb \
+	verilator --binary --timing -j 4 -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --timescale 1ns/1ps --top-module quad_agent_tb \
 	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_DIR)/kit/kit_seq_models.v $(BENCH_TB)
 
 # Each run must end with BENCH PASS and print no BENCH FAIL

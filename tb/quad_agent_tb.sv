@@ -207,6 +207,7 @@ module quad_agent_tb;
   // local array, so the forked scenarios keep their arrays here, per port.
   int refill_pair [PORTS][2];
   int queued_seq  [PORTS][QUEUE_ENTRIES];
+  int reset_seq   [PORTS];
 
   // DECODER SWAP
   longint commit_request [PORTS];
@@ -496,9 +497,10 @@ module quad_agent_tb;
     end
   endfunction
 
-  task automatic assert_core_reset();
+  // The reset falls at the given fraction of a cycle after a rising edge.
+  task automatic assert_core_reset(input real fraction = 0.3);
     @(posedge core_clk);
-    #(period_ns * 0.3);
+    #(period_ns * fraction);
     core_rst_n = 1'b0;
     partner_reset = 1'b1;
     reset_assert_cycle = cycle;
@@ -1948,62 +1950,23 @@ module quad_agent_tb;
   endtask
 
   // RUN: CORE RESET
-  function automatic int miss_vector(int p);
+  // A copy of a vector whose east dest is the given one, for a redirected
+  // header that leaves after HOST_ID is rewritten.
+  function automatic int with_dest(int index, logic [11:0] dest);
     record_t word;
-    logic [HDR_W-1:0] data;
-    for (int i = 0; i < pool_count(p, POOL_FORWARDED_CLASS, int'(CLASS_P)); i++) begin
-      word = vectors[pool_entry(p, POOL_FORWARDED_CLASS, int'(CLASS_P), i)];
-      if (!word[HDR_IDROUTE]) begin
-        data = word[HDR_W-1:0];
-        data[HDR_SRC_LO +: PBR_W] = '0;
-        word[REC_DATA_A +: HDR_W] = data;
-        word[REC_DEST_A +: 12] = '0;
-        word[REC_FLAGS_A +: 4] = 4'b0101;
-        return append_vector(word);
-      end
-    end
-    fail($sformatf("port %0d: no address-routed P vector", p));
-    return 0;
+    word = vectors[index];
+    word[REC_DEST_A +: 12] = dest;
+    word[REC_DEST_B +: 12] = dest;
+    return append_vector(word);
   endfunction
 
-  task automatic run_core_reset();
-    int  stale_entry [PORTS];
-    bit  stale_generation [PORTS];
-    int  miss [PORTS];
-    int  held [PORTS];
-    int  passing [PORTS];
-    int  credit_wait [PORTS];
-    int  entry;
-    logic [31:0] data;
+  // A table read under traffic, cut by a core reset that falls at the given
+  // fraction of a cycle. A rights read needs a slot of the pipeline, so under
+  // traffic it is still in the slice two mgmt cycles after the request.
+  task automatic cut_read_reset(real fraction, bit transfers);
     logic [15:0] cut_address;
     logic [31:0] cut_data;
     bit  cut_done;
-    logic [15:0] probe_address;
-    logic [31:0] probe_data;
-    bit  probe_done;
-
-    for (int p = 0; p < PORTS; p++)
-      set_traffic(p, 2, 1'b1, 1'b1);
-    wait_cycles(300);
-    for (int p = 0; p < PORTS; p++) begin
-      auto_cpl[p] = 1'b0;
-      void'(push_header(p, pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP))));
-      void'(push_header(p, pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP))));
-      miss[p] = miss_vector(p);
-    end
-    wait_cycles(60);
-    for (int p = 0; p < PORTS; p++) begin
-      stale_entry[p] = -1;
-      for (int e = 0; e < 64; e++)
-        if (tr_valid[p][e])
-          stale_entry[p] = e;
-      if (stale_entry[p] < 0)
-        fail($sformatf("port %0d: no tracker entry in use before the reset", p));
-      stale_generation[p] = generation[p];
-    end
-
-    // A rights read needs a slot of the pipeline, so under traffic it is still in
-    // the slice two mgmt cycles after the request. The reset cuts it there.
     cut_address = reg_address(1, SPACE_RIGHTS, 11'(8'h21 << 2));
     if (config_value(cut_address) == '0)
       fail("rights row of the cut read holds no right bits");
@@ -2017,29 +1980,64 @@ module quad_agent_tb;
     join_none
     wait (reg_req === 1'b1);
     #(2.0 * MGMT_PERIOD_NS);
-
-    // reset in mid-traffic, with a header and a completion ready for the first allowed cycle
-    assert_core_reset();
-    for (int p = 0; p < PORTS; p++) begin
-      send_push(p, miss[p]);
-      push_cpl(p, ordinary_cpl(p), 0, -1);
-    end
+    assert_core_reset(fraction);
+    // a header and a completion ready for the first allowed cycle
+    if (transfers)
+      for (int p = 0; p < PORTS; p++) begin
+        reset_seq[p] = push_header(p, pick(p, POOL_FORWARDED_CLASS, int'(CLASS_P)));
+        push_cpl(p, ordinary_cpl(p), 0, -1);
+      end
     wait_cycles(12);
     release_core_reset();
-    wait_cycles(60);
-    for (int p = 0; p < PORTS; p++) begin
-      if (first_send_cycle[p] != first_credit_cycle[p] + 1 || first_cpl_send_cycle[p] != first_ccredit_cycle[p] + 1)
-        fail($sformatf("port %0d: first transfers not in the first allowed cycle", p));
-      for (int c = 0; c < 4; c++)
-        if (!ded_held[p][c] || owed_ded[p][c] != 0)
-          fail($sformatf("port %0d: dedicated credit of class %0d not granted after reset", p, c));
-      if (shared_held[p] != SHARED_CREDITS || owed_shared[p] != 0)
-        fail($sformatf("port %0d: %0d shared credits after reset, expected %0d", p, shared_held[p], SHARED_CREDITS));
-      credit_wait[p] = int'(first_credit_cycle[p] - reset_release_cycle);
-    end
     wait (cut_done);
     if (cut_data !== '0)
-      fail($sformatf("read cut by the core reset returned %h, expected 0", cut_data));
+      fail($sformatf("read cut by the core reset at %0.3f of a cycle returned %h, expected 0", fraction, cut_data));
+  endtask
+
+  task automatic run_core_reset();
+    int  stale_entry [PORTS];
+    bit  stale_generation [PORTS];
+    int  held [PORTS];
+    int  passing [PORTS];
+    int  entry;
+    logic [31:0] data;
+    logic [15:0] host_address;
+    logic [11:0] new_host;
+    logic [15:0] probe_address;
+    logic [31:0] probe_data;
+    bit  probe_done;
+    real fractions [6];
+
+    for (int p = 0; p < PORTS; p++)
+      set_traffic(p, 2, 1'b1, 1'b1);
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      auto_cpl[p] = 1'b0;
+      void'(push_header(p, pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP))));
+      void'(push_header(p, pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP))));
+    end
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      stale_entry[p] = -1;
+      for (int e = 0; e < 64; e++)
+        if (tr_valid[p][e])
+          stale_entry[p] = e;
+      if (stale_entry[p] < 0)
+        fail($sformatf("port %0d: no tracker entry in use before the reset", p));
+      stale_generation[p] = generation[p];
+    end
+
+    // Reset in mid-traffic, cutting a register read, with a forwarded P header
+    // and a completion ready for the first allowed cycle. The completion goes
+    // then; the header waits for the west credits, which wait for the port
+    // to be configured, and leaves forwarded.
+    cut_read_reset(0.3, 1'b1);
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_cpl_send_cycle[p] != first_ccredit_cycle[p] + 1)
+        fail($sformatf("port %0d: first completion not in the first allowed cycle", p));
+      expect_departed(p, reset_seq[p], 1'b0, "P header before the port is configured");
+    end
 
     // state after reset
     for (int p = 0; p < PORTS; p++) begin
@@ -2055,23 +2053,51 @@ module quad_agent_tb;
                    config_value(reg_address(p, SPACE_DECODER, d * 8 + 2)) & ~32'h1);
     end
 
-    // tracker stays off until enabled
+    // IDs and decoders written, no commit yet: still no credits
     load_config("base_config.hex", 1'b1);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++)
+      if (first_credit_cycle[p] >= 0)
+        fail($sformatf("port %0d: west credit before the commit", p));
+
+    // the commit configures the port; the waiting header leaves on the first credit
     for (int p = 0; p < PORTS; p++)
       reg_wr(reg_address(p, SPACE_PORT, REG_CONTROL), 32'h2);
+    wait_cycles(60);
     for (int p = 0; p < PORTS; p++) begin
-      held[p] = push_header(p, pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP)));
+      expect_departed(p, reset_seq[p], 1'b1, "P header once the port is configured");
+      if (first_send_cycle[p] != first_credit_cycle[p] + 1)
+        fail($sformatf("port %0d: first header not in the first allowed cycle", p));
+      for (int c = 0; c < 4; c++)
+        if (!ded_held[p][c] || owed_ded[p][c] != 0)
+          fail($sformatf("port %0d: dedicated credit of class %0d not granted after reset", p, c));
+      if (shared_held[p] != SHARED_CREDITS || owed_shared[p] != 0)
+        fail($sformatf("port %0d: %0d shared credits after reset, expected %0d", p, shared_held[p], SHARED_CREDITS));
+    end
+
+    // Tracker stays off until enabled. The redirected NP that waits for it
+    // leaves with the HOST_ID written while it waited.
+    for (int p = 0; p < PORTS; p++) begin
+      host_address = reg_address(p, SPACE_PORT, REG_HOST_ID);
+      new_host = config_value(host_address) ^ 12'h5A5;
+      held[p] = push_header(p, with_dest(pick(p, POOL_TRACKED_CLASS, int'(CLASS_NP)), new_host));
       passing[p] = push_header(p, pick(p, POOL_FORWARDED_CLASS, int'(CLASS_REQ)));
     end
     wait_cycles(100);
     for (int p = 0; p < PORTS; p++) begin
       expect_departed(p, held[p], 1'b0, "redirected NP with the tracker disabled");
       expect_departed(p, passing[p], 1'b1, "forwarded Req behind a request waiting for the tracker");
+      host_address = reg_address(p, SPACE_PORT, REG_HOST_ID);
+      reg_wr(host_address, config_value(host_address) ^ 32'h5A5);
     end
     for (int p = 0; p < PORTS; p++)
       reg_wr(reg_address(p, SPACE_PORT, REG_CONTROL), 32'h1);
     for (int p = 0; p < PORTS; p++)
       wait_departed(p, 200);
+    for (int p = 0; p < PORTS; p++) begin
+      host_address = reg_address(p, SPACE_PORT, REG_HOST_ID);
+      reg_wr(host_address, config_value(host_address));
+    end
 
     // completions of the old generation are dropped
     for (int p = 0; p < PORTS; p++) begin
@@ -2087,27 +2113,26 @@ module quad_agent_tb;
         fail($sformatf("port %0d: bench expects %0d drops, scenario needs 2", p, dropped_expected[p]));
 
     // Reset in mid-traffic with the synchronizers bypassed. Without their two
-    // stages the credits come two cycles sooner.
+    // stages the first input edge is two cycles sooner: a P credit at the
+    // third edge after the release, which the synchronized reset ignores
+    // (below), is taken, so of two P headers only the first can leave.
     for (int p = 0; p < PORTS; p++)
       set_traffic(p, 2, 1'b1, 1'b1);
     wait_cycles(100);
+    for (int p = 0; p < PORTS; p++)
+      xbar_hold[p][CLASS_P] = 1'b1;
     test_mode = 1'b1;
     assert_core_reset();
     wait_cycles(12);
     release_core_reset();
-    wait_cycles(60);
+    probe_class = int'(CLASS_P);
+    probe_ignored_edge = -1;
+    probe_taken_edge = reset_release_cycle + 2;
+    wait_cycles(20);
     test_mode = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (first_credit_cycle[p] - reset_release_cycle != longint'(credit_wait[p] - 2))
-        fail($sformatf("port %0d: first west credit %0d cycles after a bypassed reset, %0d through the synchronizers",
-                       p, first_credit_cycle[p] - reset_release_cycle, credit_wait[p]));
-      for (int c = 0; c < 4; c++)
-        if (!ded_held[p][c] || owed_ded[p][c] != 0)
-          fail($sformatf("port %0d: dedicated credit of class %0d not granted after the bypassed reset", p, c));
-      if (shared_held[p] != SHARED_CREDITS || owed_shared[p] != 0)
-        fail($sformatf("port %0d: %0d shared credits after the bypassed reset", p, shared_held[p]));
-    end
+    probe_class = -1;
     load_config("base_config.hex", 1'b0);
+    cycle0_probe_check("bypassed reset");
 
     // inputs around cycle 0
     // A P credit in the last cycle of the reset must be ignored and one in
@@ -2138,23 +2163,50 @@ module quad_agent_tb;
     probe_class = -1;
     reg_expect(probe_address, probe_data);
     load_config("base_config.hex", 1'b0);
-    for (int p = 0; p < PORTS; p++) begin
-      held[p] = push_header(p, pick(p, POOL_FORWARDED_CLASS, int'(CLASS_P)));
-      passing[p] = push_header(p, pick(p, POOL_FORWARDED_CLASS, int'(CLASS_P)));
+    cycle0_probe_check("synchronized reset");
+
+    // Core resets alone at a sweep of offsets across the cycle, the last 3 ps
+    // before a rising edge. Each toggles the generation once and returns 0
+    // for the table read that it cuts. In zero-delay simulation no offset
+    // can show a race against the edge; the sweep checks the outcome at each.
+    fractions = '{0.02, 0.25, 0.5, 0.75, 0.98, 1.0 - 0.003 / period_ns};
+    for (int k = 0; k < 6; k++) begin
+      for (int p = 0; p < PORTS; p++)
+        set_traffic(p, 2, 1'b1, 1'b1);
+      wait_cycles(100);
+      cut_read_reset(fractions[k], 1'b0);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_rd(reg_address(p, SPACE_PORT, REG_GENERATION), data);
+        if (data[0] !== generation[p])
+          fail($sformatf("port %0d: generation %b after a core reset at %0.3f of a cycle, expected %b", p, data[0],
+                         fractions[k], generation[p]));
+      end
+      load_config("base_config.hex", 1'b0);
     end
-    wait_cycles(60);
-    for (int p = 0; p < PORTS; p++) begin
-      expect_departed(p, held[p], 1'b1, "P header on the crossbar credit of cycle 0");
-      expect_departed(p, passing[p], 1'b0, "second P header with one crossbar credit");
-      xbar_hold[p][CLASS_P] = 1'b0;
-    end
-    for (int p = 0; p < PORTS; p++)
-      wait_departed(p, 300);
 
     for (int p = 0; p < PORTS; p++)
       set_traffic(p, 2, 1'b1, 1'b1);
     wait_cycles(300);
     quiesce();
+  endtask
+
+  // Two P headers on one crossbar P credit, the one taken at the probe edge:
+  // only the first can leave.
+  task automatic cycle0_probe_check(string what);
+    int first [PORTS];
+    int second [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = push_header(p, pick(p, POOL_FORWARDED_CLASS, int'(CLASS_P)));
+      second[p] = push_header(p, pick(p, POOL_FORWARDED_CLASS, int'(CLASS_P)));
+    end
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_departed(p, first[p], 1'b1, {"P header on the crossbar credit of the first input edge, ", what});
+      expect_departed(p, second[p], 1'b0, {"second P header with one crossbar credit, ", what});
+      xbar_hold[p][CLASS_P] = 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_departed(p, 300);
   endtask
 
   // RUN: MGMT RESET
