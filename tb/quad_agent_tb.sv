@@ -2053,7 +2053,9 @@ module quad_agent_tb;
                    config_value(reg_address(p, SPACE_DECODER, d * 8 + 2)) & ~32'h1);
     end
 
-    // IDs and decoders written, no commit yet: still no credits
+    // A commit after HOST_ID alone configures no port, nor do IDs and
+    // decoders written without a commit after them.
+    commit_with_one_id(REG_HOST_ID);
     load_config("base_config.hex", 1'b1);
     wait_cycles(40);
     for (int p = 0; p < PORTS; p++)
@@ -2131,6 +2133,7 @@ module quad_agent_tb;
     wait_cycles(20);
     test_mode = 1'b0;
     probe_class = -1;
+    commit_with_one_id(REG_AGENT_ID);
     load_config("base_config.hex", 1'b0);
     cycle0_probe_check("bypassed reset");
 
@@ -2188,6 +2191,21 @@ module quad_agent_tb;
       set_traffic(p, 2, 1'b1, 1'b1);
     wait_cycles(300);
     quiesce();
+  endtask
+
+  // After a core reset, one ID written and a commit: no port is configured,
+  // so no west credit comes.
+  task automatic commit_with_one_id(logic [10:0] index);
+    logic [15:0] address;
+    for (int p = 0; p < PORTS; p++) begin
+      address = reg_address(p, SPACE_PORT, index);
+      reg_wr(address, config_value(address));
+      reg_wr(reg_address(p, SPACE_PORT, REG_CONTROL), 32'h2);
+    end
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++)
+      if (first_credit_cycle[p] >= 0)
+        fail($sformatf("port %0d: west credit after a commit with register %0d the only ID written", p, index));
   endtask
 
   // Two P headers on one crossbar P credit, the one taken at the probe edge:
