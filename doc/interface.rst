@@ -447,7 +447,8 @@ core alone                   ``core_reset`` nine core resets with ``mgmt_rst_n``
                                             first and by each of six that fall at
                                             0.02 to 0.98 of a cycle and 3 ps
                                             before an edge, and the generation is
-                                            read after each
+                                            read after each. A commit after one
+                                            ID alone configures no port
 core in mid-traffic          ``core_reset`` headers, completions and credits on
                                             every port, through the synchronizer
                                             and with it bypassed, and the state
