@@ -34,6 +34,7 @@ The block is one flat level, so its own timing is its flat timing. Placement fig
 The test command is `make test`. CI runs it through `.ci/run`. It runs:
 
 - `make lint`: Verilator lint of the RTL.
+- `make decoder-range`: elaboration must stop, naming the count, at 3, 9 and 12 decoders a port, and pass at 4 and 8.
 - `make signoff-ci`: `signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage`, on 6 cores beside the flow.
 - `make ci-flow`: the flow through global placement and legalization, without timing repair, then the placement checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check, each of the two also run once on a bad input that must fail, `signoff run --early` on the placed database, and the placement report.
 
@@ -44,7 +45,7 @@ Other targets:
 - `make cases`: regenerates `tests/cases` from the Python reference model.
 - `make synth floorplan legal-place place cts route eco final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
 - `make eco`: the ECO stage on the routed database, in `build/flow/eco`. It extracts the routed parasitics in a session that writes no database, then swaps LVT cells on failing setup paths to their SLVT twins, which have the same footprint and pins, so that no wire changes and nothing is routed again. It keeps the clock network's cells and any cell with under 20 ps of hold slack, and holds SLVT under 20% of the cells. It cannot repair hold or slew, which need new cells. `make final` reads its result.
-- `make eco-trial`: a trial ECO with new and resized cells on the swap's database, in `build/flow/eco-trial`: repairs, an incremental global route, a detailed route of the changed nets with every other net held as special wiring, and a copy of their wires back. Its one run made setup worse (see Open); the final stage does not read it.
+- `make eco-trial`: a trial ECO with new and resized cells on the swap's database, in `build/flow/eco-trial`: repairs, an incremental global route, a detailed route of the changed nets with every other net held as special wiring, and a copy of their wires back. Its one run, at commit `977e127` on the database of `route-8`, made setup worse (see Open); the final stage and CI do not run it.
 - `make views`: the hand-off views of whatever final database is there, in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF (M1 to M7 blocked over the outline), a Liberty timing view and an earliest-arrival view for each of the slow and fast corners (each corner in a session of its own, without the SDC's driving cell, with the block's OCV), the pin order and the bus plan. `make views-check` reads them back in OpenROAD and OpenSTA and compares the models with the block's own timing; `make views-check-fail` sees it fail on a broken copy. `make signoff` builds the views too.
 - `make layout-picture`: the picture of the final database in `doc/figures/layout.png`.
 - `make place-report`: timing and the H3 path of the placed database.
