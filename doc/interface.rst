@@ -368,16 +368,18 @@ Resets
 ------
 
 ``core_rst_n`` resets the core half of the agent and the partners' channel
-ends. From the first rising edge of ``core_clk`` after ``core_rst_n`` falls
-until the agent's synchronized release, the agent ignores ``west_hdrN_valid``, ``east_cplN_valid`` and the credit inputs,
-and drives every valid and credit output low. After a core reset:
+ends. The agent takes the reset at the first rising edge of ``core_clk`` after
+``core_rst_n`` falls, or at the second when the fall comes close to an edge;
+this is edge R. From edge R until the agent's synchronized release, the agent
+ignores ``west_hdrN_valid``, ``east_cplN_valid`` and the credit inputs, and
+drives every valid and credit output low. After a core reset:
 
 - queues, tracker valid and first-response bits, crossbar credit counters,
   DROPPED, port registers and decoder enables, in both the shadow and the
   active copy, are cleared, the tracker is disabled and the port is not
   configured;
-- the tracker generation bit toggles once, at the second rising edge of
-  ``core_clk`` after ``core_rst_n`` falls, so a completion for a request sent
+- the tracker generation bit toggles once, at the rising edge after edge R,
+  so a completion for a request sent
   before the reset does not match. Resets of both domains that overlap, as at
   power-on, clear it to 0 instead. Two resets that miss each other by less
   than three core cycles may do either;
@@ -412,11 +414,10 @@ A waiting table access holds these pulses back like any other credit return.
 
 A register access cut by a core reset is acknowledged, and a read returns 0. A
 cut write may or may not have taken effect. An access is cut when the core
-half of the bridge does not hold its result by the first rising edge of
-``core_clk`` after ``core_rst_n`` falls; a read whose result it holds by then
-returns that result. An access that reaches the core half of the bridge at
-that edge is cut; one that reaches it later while the core is in reset waits
-and is carried out from cycle 0 on.
+half of the bridge does not hold its result by edge R; a read whose result it
+holds by then returns that result. An access that reaches the core half of
+the bridge at edge R is cut; one that reaches it later while the core is in
+reset waits and is carried out from cycle 0 on.
 
 The ends of each channel leave reset at most 4 core cycles apart, and every
 credit source waits 8 cycles after its own release before its first credit
