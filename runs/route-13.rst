@@ -45,3 +45,60 @@ redirect decision; the placed paths of either run were not read. The tree and th
 route end 15 to 40 ps worse than in ``place-10e``; the worst endpoint after
 the tree is port 2's H4 register ``enq_data[26]``. What moved those paths
 was not read.
+
+The detailed route
+------------------
+
+Detailed routing ran on 10 threads from 13:52. Its violations after each
+round, and each round's time, were (``route-8``'s in brackets):
+
+===== ==================== ========== ===== ================ ==========
+Round Violations           Time (min) Round Violations       Time (min)
+===== ==================== ========== ===== ================ ==========
+0     67,041 (72,950)      29.0       8     160 (1,859)      4.1
+1     16,840 (23,756)      37.4       9     128 (1,472)      3.7
+2     14,554 (22,100)      31.8       10    27 (1,038)       3.8
+3     2,210 (6,245)        18.5       11    21 (751)         2.7
+4     843 (4,022)          5.6        12    19 (532)         2.5
+5     439 (2,989)          3.4        13    19 (467)         2.4
+6     315 (2,434)          3.5        14    10 (369)         8.2
+7     224 (2,120)          3.3        15    4 (345)          1.3
+===== ==================== ========== ===== ================ ==========
+
+The stage took 2 h 48 min (10,107 s, against 4 h 24 min for ``route-8``) at a
+peak of 39.5 GB, and ended with 4 violations by the router's count. From
+round 3 on each round removed 20 to 80% of what was left, where ``route-8``'s
+rounds from the fifth on removed 12 to 30%. Nearly all of ``route-8``'s last
+violations lay in the patch of the north channel that port 0's ordering
+queue packed; trial ``place-10e``, the same floorplan, had lowered that
+patch's cell area after the tree by 12%. Whether the patch is what changed
+the convergence was not measured on this run.
+
+The routed wire came to 1,236,235 um with 1,439,469 vias (1,273,275 um and
+1,502,295 vias in ``route-8``).
+
+The ECO and the final stage
+---------------------------
+
+The ECO stage extracted the routed parasitics in a session of its own and
+swapped LVT cells on failing setup paths to their SLVT twins:
+
+================================== ============== ==============
+Figure                             ``route-8``    ``route-13``
+================================== ============== ==============
+Setup WNS, routed, before the ECO  -382.7 ps      -127.8 ps
+Setup TNS, routed, before the ECO  -142,232 ps    -32,002 ps
+Failing setup endpoints, before    not recorded   954
+Cells swapped to SLVT              6,512          5,159
+Setup WNS after the swap           -247.7 ps      -57.2 ps
+Setup TNS after the swap           -56,139 ps     -2,332 ps
+Failing setup endpoints, after     776            132
+Hold WNS SS / FF after the swap    not recorded   -7.0 / -8.0 ps
+================================== ============== ==============
+
+The ECO's rounds took setup to -57.4 ps in the first and -57.2 ps after
+eight, with 132 endpoints left. The swap keeps the clock network's cells and
+any cell within 20 ps of a hold miss; which of these held the worst path was
+not read. The final
+stage (fill, GDS) then ran without error. ``make final`` took 4 h 22 min
+from the empty build folder (12:30 to 16:52).

@@ -64,3 +64,6 @@ place-10e,761042b (port 0's rights table upside down),clock tree and repair,-15.
 grt-13e,761042b (port 0's rights table upside down),global route and hold repair,-40.5,-4883.8,5.0,0,not run,26035,64,,,place-10.rst
 route-11,28baa85 (clean clone),detailed route (stopped in its third round),-221.4,-64015.5,2.4,1,23819 after 2 rounds,,,,2,route-10.rst
 route-12t,761042b (port 0's rights table upside down),detailed route (stopped in its third round),,,,0,17206 after 2 rounds,,,,2,place-10.rst
+cts-13,67a1a50 (clean clone; configured port and HOST_ID at departure),clock tree and repair,-57.2,-2168.2,-8.8,not run,not run,26173,65,,,route-13.rst
+grt-13,67a1a50 (clean clone),global route and hold repair,-55.5,-4937.4,3.9,0,not run,26200,65,,,route-13.rst
+route-13,67a1a50 (clean clone),detailed route (routed parasitics before the ECO),-127.8,-32001.5,-8.0,0,4 after 16 rounds,26200,65,,16,route-13.rst

@@ -4,9 +4,9 @@ The port-quad access agent of a CXL switch. It takes request headers from four x
 
 **Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-8` (commit `3e9b9bb`, `runs/route-8.rst`), rebuilt the design from synthesis to GDS. Its final database was rebuilt with the repaired ECO (commit `50fff89`) for sign-off run `signoff-7`: SIGNOFF FAIL, 22 checks passed. Global routing used resistance-aware layers and a hold repair after it (setup -221.4 ps, hold met at FF). Detailed routing ended with 345 violations after 16 rounds, nearly all in one patch of the north channel that port 0's ordering queue packs to 70-98% cell density; the sign-off command counts 313 there, with 36 shorts and 19 deck markers. The ECO's threshold swap took routed setup from -382.7 to -247.7 ps at SS; hold is -14.5 ps at FF on 16 endpoints. The die-wide findings of `signoff-6` came from the ECO writing its database after extraction, which broke the wires; that is fixed. The floorplan check passes on the final database; the bus plan fails 9 of 100 items (15 against its first layer plan). The main cause of the setup and routing misses is the floorplan: the east region cannot hold the ordering queues at this outline, so they pack the channels beside the macro array, and the header paths cross it. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`); `route-8` ran its stages from synthesis in the same order. Since then port 0's rights table stands upside down (commit `761042b`), which took setup at global route from -221.4 to -40.5 ps in trial `place-10e`; no route with it has finished.
 
-![Final quad_agent, run route-8](doc/figures/layout.png)
+![Final quad_agent, run route-13](doc/figures/layout.png)
 
-The final database of run `route-8` (commit `3e9b9bb`, its ECO and final stage rebuilt at commit `50fff89` for `signoff-7`), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the rights tables from west to east, with the H4 station regions in the two channels between rights tables), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um.
+The final database of run `route-13` (commit `67a1a50`, built by `make final` from a clean clone), drawn by `make layout-picture` with the routing hidden: the macro array in the middle (target tables, the bus-table pairs and the four rights tables from west to east, with the H4 station regions in the two channels between rights tables; the first rights table, port 0's, stands upside down), the tracker column east of it, and the narrow station regions of the bus plan along the west and east edges. The core is 283.88 x 142.56 um.
 
 ## Targets against results
 
