@@ -117,7 +117,8 @@ H4    column select of the eight right bits, rights check,   channels of the
       redirect decision, DPA add                             macro array
 H5    rewrite and ordering queue write. The HPA travels to   east region
       here so that a redirected header leaves with it
-H6    departure, tracker allocation and tag rewrite, east    east edge
+H6    departure, HOST_ID and AGENT_ID into a redirected      east edge
+      header, tracker allocation and tag rewrite, east
       output register
 ===== ====================================================== ==================
 

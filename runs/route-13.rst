@@ -102,3 +102,39 @@ any cell within 20 ps of a hold miss; which of these held the worst path was
 not read. The final
 stage (fill, GDS) then ran without error. ``make final`` took 4 h 22 min
 from the empty build folder (12:30 to 16:52).
+
+Sign-off
+--------
+
+``make signoff`` ran in the same clone after ``git pull`` to commit
+``e044650``; the commits after ``67a1a50`` touch only the bench, checks and
+documents, so every stage's content stamp held and nothing was rebuilt. Its
+sign-off run, ``signoff-8`` (45 minutes, 14 jobs), gave SIGNOFF FAIL with 21
+checks passed:
+
+- drc failed only because its pending row covered nothing: the deck found no
+  marker in any rule that it judges (19 markers in 4 rules in
+  ``signoff-7``). The row is removed.
+- routing: 3 of 7 items fail on the router's 4 violations, two M3 spacings
+  between a supply stripe and a signal wire and one M2 short at x = 137.5 to
+  137.7 um, y = 128.3 to 130.4 um, the east edge of the north-channel patch,
+  and one M4 spacing at port 3's tracker macro (313 in ``signoff-7``).
+- lvs: 1 short, the M2 short of the routing check (36 in ``signoff-7``).
+- slack: setup -57.2 ps at SS in func on 132 of 47,969 endpoints (TNS
+  -2.332 ns; -247.7 ps on 776 in ``signoff-7``); setup is met at TT
+  (138.3 ps) and FF. The worst path ends at the enable of a clock gate of
+  port 1's DROPPED count: the all-ones detect of the 32-bit count came out of
+  synthesis as a chain of 17 OR gates (0.62 ns), followed by 4 wire buffers.
+  Hold misses by -7.0 ps at SS and TT and -8.0 ps at FF in both modes, on 1
+  to 29 endpoints, the worst the scan path from port 3's ``agent_id[6]`` into
+  a queue entry's scan input (-14.5 ps at FF in ``signoff-7``), and removal
+  by -3.8 ps at FF in shift on ``mgmt_rst_n`` at the mgmt synchronizer.
+- electrical: 40 pins over the 0.32 ns slew limit at SS, the worst 0.396 ns
+  (86 pins up to 0.79 ns in ``signoff-7``); no capacitance miss.
+- clocks: one clock pin, the mgmt reset synchronizer's first flop, at
+  61.5 ps against 60 at TT (16 pins up to 94.8 ps in ``signoff-7``); port
+  skew 29.4 ps passes.
+
+IR drop is 1.48% (10.3 mV), power 114.1 mW on the workload, 72,689 cells
+after synthesis and 98,479 placed. Each failing item has its own row in
+``signoff/pending`` with its figure.

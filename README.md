@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in, and the RTL is frozen (`runs/freeze.rst`). The latest run, `route-8` (commit `3e9b9bb`, `runs/route-8.rst`), rebuilt the design from synthesis to GDS. Its final database was rebuilt with the repaired ECO (commit `50fff89`) for sign-off run `signoff-7`: SIGNOFF FAIL, 22 checks passed. Global routing used resistance-aware layers and a hold repair after it (setup -221.4 ps, hold met at FF). Detailed routing ended with 345 violations after 16 rounds, nearly all in one patch of the north channel that port 0's ordering queue packs to 70-98% cell density; the sign-off command counts 313 there, with 36 shorts and 19 deck markers. The ECO's threshold swap took routed setup from -382.7 to -247.7 ps at SS; hold is -14.5 ps at FF on 16 endpoints. The die-wide findings of `signoff-6` came from the ECO writing its database after extraction, which broke the wires; that is fixed. The floorplan check passes on the final database; the bus plan fails 9 of 100 items (15 against its first layer plan). The main cause of the setup and routing misses is the floorplan: the east region cannot hold the ordering queues at this outline, so they pack the channels beside the macro array, and the header paths cross it. `make signoff` last ran to the end from a clean checkout in `route-3` (commit `eb376d4`); `route-8` ran its stages from synthesis in the same order. Since then port 0's rights table stands upside down (commit `761042b`), which took setup at global route from -221.4 to -40.5 ps in trial `place-10e`; no route with it has finished.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in. The RTL frozen in `runs/freeze.rst` has since been repaired at commit `67a1a50`: a port hands out west credits only once software has configured it, a redirected header takes HOST_ID as it departs, the core reset's one-time events come from registered copies, and elaboration stops outside 4 to 8 decoders. The latest run, `route-13` (`runs/route-13.rst`), built that commit by `make final` from a clean clone in 4 h 22 min, with port 0's rights table upside down: detailed routing ended with 4 violations after 16 rounds (345 in `route-8`) and setup after the ECO's threshold swap at -57.2 ps (-247.7 ps). `make signoff` then ran on it in the same clone at commit `e044650`, whose later commits change only the bench, checks and documents, so no stage was rebuilt. Its sign-off run, `signoff-8`, gave SIGNOFF FAIL: drc failed only because its pending row covered nothing (the deck's judged rules now pass), and routing (4 violations in three rules), lvs (1 short), slack (setup -57.2 ps at SS on 132 endpoints, hold -7.0 to -8.0 ps on 1 to 29 endpoints, one removal miss of 3.8 ps), electrical (40 slew pins) and clocks stay open, each item in its own pending row.
 
 ![Final quad_agent, run route-13](doc/figures/layout.png)
 
@@ -16,16 +16,16 @@ The final database of run `route-13` (commit `67a1a50`, built by `make final` fr
 | Completion rate, per port per cycle | at least 1.0 | 1.0 | bench `test=workload` |
 | Header latency, west to east pins | at most 9 cycles | 7 | bench `test=latency` |
 | Completion latency, east to west pins | at most 5 cycles | 5 | bench `test=latency` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `make signoff-ci` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `make signoff-ci`, `signoff-8` |
 | Line and branch coverage | 90% | 100%, 100% | `make signoff-ci` |
-| Cells | about 50,000 planned, 100,000 limit | 72,586 at `DECODERS` = 4 (72,570 in `signoff-1` and `signoff-2`) | `place-4`, see `runs/synth-1.rst` |
+| Cells | about 50,000 planned, 100,000 limit | 72,689 at `DECODERS` = 4 | `signoff-8` (`route-13`), see `runs/synth-1.rst` |
 | Placed setup slack at 943 ps, slow corner, ideal clocks | -47 ps or better | -5.1 ps (TNS -34.6 ps) | `place-4` |
-| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -247.7 ps at SS (776 endpoints), hold -6.4 ps at TT and -14.5 ps at FF in func (16 endpoints at FF), -14.6 ps at FF in shift | `signoff-7` (`route-8`) |
-| Port skew at the port registers | within 47.2 ps of the mean | 37.2 ps at SS, 29.6 ps at TT, 27.1 ps at FF | `signoff-7` (`route-8`) |
+| Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -57.2 ps at SS (132 endpoints), hold -7.0 ps at SS and TT and -8.0 ps at FF in both modes (5 endpoints at FF in func, 29 in shift), removal -3.8 ps at FF in shift | `signoff-8` (`route-13`) |
+| Port skew at the port registers | within 47.2 ps of the mean | 29.4 ps at SS, 22.5 ps at TT, 18.3 ps at FF | `signoff-8` (`route-13`) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
 | SLVT share | at most 25% | 13.7% of 96,874 cells on the final database | `route-8` (`make check-floorplan`) |
 | Cell density per region | at most 60% | met on average: west 59.7%, array 48.5%, east 54.5% on the final database; the north channel reaches 70-101% in 5 um squares | `route-8` (`make check-floorplan`) |
-| Static IR drop | 2% per rail | 1.42% (9.9 mV) on VDD, 1.48% (10.4 mV) on VSS | `signoff-7` (`route-8`) |
+| Static IR drop | 2% per rail | 1.42% (9.9 mV) on VDD, 1.48% (10.3 mV) on VSS | `signoff-8` (`route-13`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
 
@@ -72,17 +72,17 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 ## Open
 
-Every failing sign-off item of `signoff-7`, and each own check that fails, has a row in `signoff/pending`.
+Every failing sign-off item of `signoff-8`, one row per item, and each own check that fails, has a row in `signoff/pending`.
 
-- A clean clone of `761042b` passed CI in 28 min 52 s, but with a detailed route on 10 threads running beside it, so that figure says nothing of CI's own time. CI took 19 min 55 s on a clean clone of `b3a7f8f` with nothing else running, against the aim of 20, now that the checks on the legalized placement run side by side (22 min 29 s on `4886463` with them one after another; 33 min 20 s on `cd18af5` with the sign-off checks after the flow). The flow through legalization is most of it: in that run Yosys took 1 min 34 s, global placement 8 min 53 s on 8 threads (the placer keeps about two busy), the repair after it 2 min 55 s and legalization 2 min 57 s. The margin is small, and a busier machine goes over.
-- Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`). Three more trials against route-8's north-channel patch (`runs/place-9.rst`): a placement blockage over the first rights pair's mouth makes global placement diverge; keep-outs of fixed decaps there move the packing around them (up to 96% after the tree) and time worse; and the outer ports' rights tables in the second pair spread port 0's queue east (the channel at 82% at most after the tree, hold met at global route), but its detailed route left 18 to 113% more violations than route-8's in each of its first five rounds and was stopped. None is adopted. Five more trials (`runs/place-10.rst`) changed the placement rather than blocking it: one site of padding on every cell, the C3 stations of ports 0 and 1 moved east, the H4 regions of ports 0 and 1 lower in their channel, and the macro array shifted 4.32 um south to make the north channel a sixth taller; and two global-route settings that leave the lower layers more room overflowed. None lowered the patch by more than a few percent after the tree: port 0's queue lies on the line from its H4 registers to its east pins in the top band, and the placer fills the north channel to the same density whatever room it has. A narrower array is not open either, since its gaps hold the repeaters of the nets that cross it. The routing, LVS and DRC misses stay in `signoff/pending` with the figures of `signoff-7` and this cause.
-- Timing is not met: setup -247.7 ps at SS and hold -14.5 ps at FF on the final database of `route-8` (`signoff-6` and `signoff-7`). Its worst routed path, read on that database, crosses the macro array one and a half times: port 0's rights table sent its read data out at the height of ports 2 and 3, and 45% of the cone of port 0's H4 registers stood in the lower bands. With that table turned upside down (commit `761042b`, trial `place-10e` in `runs/place-10.rst`, same synthesis) the cone keeps 86% in its band, setup after the tree is -15.6 ps (-33.4 before) and at global route -40.5 ps (-221.4 before, TNS -4,902 against -62,719 ps) with no overflow and hold met at FF after its repair. Its detailed route left 11% and 28% fewer violations than `route-8`'s after its first two rounds and was stopped at the end of the session; no route of it has finished, so the routed and sign-off figures are still `route-8`'s. The setup lost between the tree and the global route (300 ps in `grt-8`) is in the data wires, not the clock: the macros block M1 to M4, so nets that cross the array detour round it or climb to M5 to M7, and the placer's estimate draws them straight (`runs/route-8.rst`). Resistance-aware layer assignment took the global route from -303.0 to -221.4 ps, and a capped hold repair after it met hold at FF (5.0 ps) with 282 buffers; detailed routing then lost 161 ps on the worst path, through the packed patch.
+- A clean clone of `936c063` passed CI in 29 min 46 s, but beside the global and detailed route of `route-13` on 8 to 10 threads, so that figure says nothing of CI's own time. CI took 19 min 55 s on a clean clone of `b3a7f8f` with nothing else running, against the aim of 20, now that the checks on the legalized placement run side by side (22 min 29 s on `4886463` with them one after another; 33 min 20 s on `cd18af5` with the sign-off checks after the flow). The flow through legalization is most of it: in that run Yosys took 1 min 34 s, global placement 8 min 53 s on 8 threads (the placer keeps about two busy), the repair after it 2 min 55 s and legalization 2 min 57 s. The margin is small, and a busier machine goes over.
+- Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`). Three more trials against route-8's north-channel patch (`runs/place-9.rst`): a placement blockage over the first rights pair's mouth makes global placement diverge; keep-outs of fixed decaps there move the packing around them (up to 96% after the tree) and time worse; and the outer ports' rights tables in the second pair spread port 0's queue east (the channel at 82% at most after the tree, hold met at global route), but its detailed route left 18 to 113% more violations than route-8's in each of its first five rounds and was stopped. None is adopted. Five more trials (`runs/place-10.rst`) changed the placement rather than blocking it: one site of padding on every cell, the C3 stations of ports 0 and 1 moved east, the H4 regions of ports 0 and 1 lower in their channel, and the macro array shifted 4.32 um south to make the north channel a sixth taller; and two global-route settings that leave the lower layers more room overflowed. None lowered the patch by more than a few percent after the tree: port 0's queue lies on the line from its H4 registers to its east pins in the top band, and the placer fills the north channel to the same density whatever room it has. A narrower array is not open either, since its gaps hold the repeaters of the nets that cross it. With port 0's rights table upside down (commit `761042b`), `route-13` routed to 4 violations (345 in `route-8`); three of them lie at the east edge of the north-channel patch, which is still where port 0's queue packs.
+- Timing is not met: setup -57.2 ps at SS on 132 endpoints, hold -7.0 to -8.0 ps on 1 to 29 endpoints per mode and corner, and removal -3.8 ps at FF in shift on `mgmt_rst_n`, on the final database of `route-13` (`signoff-8`; setup -247.7 ps and hold -14.5 ps in `signoff-7`). The worst setup path now ends at a clock gate's enable in port 1's DROPPED count, whose all-ones detect synthesis built as a chain of 17 OR gates; the worst hold path is a scan path from port 3's AGENT_ID register into a queue entry. The H3 to H4 paths that were worst in `route-8` crossed the macro array one and a half times, because port 0's rights table sent its read data out at the height of ports 2 and 3; with that table upside down (commit `761042b`) setup at global route was -55.5 ps in `route-13` (-221.4 ps in `route-8`), routed -127.8 ps before the ECO's threshold swap (-382.7 ps), and hold met at global route after its repair was lost in the detailed route by 7 to 8 ps.
 - The ECO stage cannot add cells. Its routing ran out of memory up to `route-7` because it extracted before routing, which broke the wires. A trial on `route-8` (`make eco-trial`, not read by the final stage) repaired hold and, by estimate, setup to -48.6 ps with 1,307 changed cells, routed their 3,342 nets with every other net held as special wiring (1,977 violations after 15 rounds, 32 GB, 70 min) and copied the wires back. Routed, setup fell to -997.8 ps at SS, because rerouted nets detoured round the held wiring (one from 60.6 to 658.1 um), and the router's markers grew fourfold in the channels. It is not adopted (`runs/route-8.rst`, "ECO trials with new cells").
-- Routing: `route-8` ended with 345 router violations after 16 rounds (28 in `route-6`), 331 in the packed north-channel patch; its detailed route took 4 h 24 min at 39.9 GB. The sign-off command counts 313, all in the north channel (`signoff-7`), and finds 19 deck markers and 36 shorts there.
-- Electrical: `signoff-7` finds 86 pins over the slew limit (up to 0.79 ns) and one register output over its capacitance. The global route already shows the slew misses (87 pins up to 406 ps in `grt-11c`), so the step after global routing now repairs slew and capacitance before hold (`post_global_route.tcl`); on `grt-11c` that cleared all of them with 30 buffers and no setup change. It has not yet run in a full route, so its effect on the routed misses is not known.
-- Clocks: the 5th to 95th percentile spread of the register clock arrivals is 83.1 ps after the tree, 84.0 ps at global route and 83.5 ps routed in `route-8`, over the 60 ps of the skew budget; the estimate holds, the tree itself is what is too wide.
+- Routing: `route-13` ended with 4 router violations after 16 rounds in 2 h 48 min at 39.5 GB (345 after 4 h 24 min in `route-8`). The sign-off command counts the same 4: two M3 spacings between a supply stripe and a signal wire and one M2 short at the east edge of the north-channel patch, and one M4 spacing at port 3's tracker macro; the short is LVS's one short (`signoff-8`). The deck finds no marker in a rule it judges (19 in `signoff-7`).
+- Electrical: `signoff-8` finds 40 pins over the slew limit at SS (up to 0.396 ns against 0.32; 86 pins up to 0.79 ns and one capacitance miss in `signoff-7`). The step after global routing repairs slew and capacitance before hold (`post_global_route.tcl`); in `route-13` it repaired the 17 misses it saw there with 30 buffers, and the 40 appear on the routed parasitics, where the ECO, which only swaps thresholds, cannot repair them. Clock-pin slew misses on one pin, the mgmt reset synchronizer's first flop, at 61.5 ps against 60 at TT (16 pins in `signoff-7`).
+- Clocks: the 5th to 95th percentile spread of the register clock arrivals was 83.1 ps after the tree, 84.0 ps at global route and 83.5 ps routed in `route-8`, over the 60 ps of the skew budget; the estimate held, the tree itself is what is too wide. It was not measured on `route-13`.
 - The bus plan check fails 9 of 100 items on `route-8`'s final database: hops of 50.1 to 58.9 um on five segments, and setup into the four east header stations of -6.6 to -114.9 ps. The plan first named only the horizontal layers, and six segments had 75 to 88% of their wire on them; it now plans their vertical runs on M5, and they have 97 to 100% on the planned layers (15 fails against the first plan, 22 on `route-6`). Inserting the repeaters every 40 um for the planned 50 cost 35 ps of setup after the tree in `route-10`, so they stay at 50 um.
-- The cell count is 72,586 at the lowest decoder setting against about 50,000 planned. The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
+- The cell count is 72,689 at the lowest decoder setting against about 50,000 planned (`signoff-8`). The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
 - The hand-off views of `make views` come from the final database of `route-8` as rebuilt for `signoff-7`, and `make views-check` reads each one back and passes (`doc/integration.rst`): every port group agrees with the block within 5 ps at SS and FF. The setup arcs of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]`, which the block bounds by a maximum delay that ignores clock latency, are written from the block's timing rather than by `write_timing_model`, which had counted the clock insertion into them (197 to 341 ps off). No top-level run has read the views.
