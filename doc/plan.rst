@@ -390,7 +390,10 @@ east pins in the top band, and where a trial moved the density elsewhere it
 rose in the east region instead. The wider east region is not open either:
 the array's four gaps hold the repeaters of the nets that cross it, which
 the bus plan needs every 50 um and which cannot stand over a macro, and its
-columns leave no other room. The floorplan stands as below.
+columns leave no other room. With port 0's rights table upside down (below),
+the detailed route of route-13 ended with 4 violations against route-8's
+345, three of them at the east edge of that patch. The floorplan stands as
+below.
 
 - The H4 registers of ports 0 and 1 stand in the channel of the first rights
   pair, those of ports 2 and 3 in that of the second, each in its port's
@@ -554,7 +557,10 @@ wire length, and no later repair removes a buffer. Inserted at 50 um in
 with hops of 50.1 to 58.9 um between a driver and its farthest load.
 Inserting every 40 um instead (``route-10``) took 48% more buffers on the
 same placement and left setup after the tree at -68.8 ps in place of
--33.4 ps, so the insertion stays at 50 um and those hops stay open.
+-33.4 ps, so the insertion stays at 50 um and those hops stay open. On the
+final database of ``route-13`` nine segments have hops of 50.0 to 57.6 um,
+and two, the H0 segment of port 0 and the H6 segment of port 2, have 87% of
+their wire on their planned layers.
 
 Power grid and IR drop
 ----------------------

@@ -23,8 +23,8 @@ The final database of run `route-13` (commit `67a1a50`, built by `make final` fr
 | Setup and hold at 943 ps, SS and FF, routed | met | not met: setup -57.2 ps at SS (132 endpoints), hold -7.0 ps at SS and TT and -8.0 ps at FF in both modes (5 endpoints at FF in func, 29 in shift), removal -3.8 ps at FF in shift | `signoff-8` (`route-13`) |
 | Port skew at the port registers | within 47.2 ps of the mean | 29.4 ps at SS, 22.5 ps at TT, 18.3 ps at FF | `signoff-8` (`route-13`) |
 | Starting utilization | 56% | 56.0% (64% after the clock tree and at the final stage) | `place-4`, `cts-4`, `route-3`; outline in `runs/freeze.rst` |
-| SLVT share | at most 25% | 13.7% of 96,874 cells on the final database | `route-8` (`make check-floorplan`) |
-| Cell density per region | at most 60% | met on average: west 59.7%, array 48.5%, east 54.5% on the final database; the north channel reaches 70-101% in 5 um squares | `route-8` (`make check-floorplan`) |
+| SLVT share | at most 25% | 10.8% of 98,142 cells on the final database | `route-13` (`make check-floorplan`) |
+| Cell density per region | at most 60% | met on average: west 58.7%, array 50.0%, east 54.7% on the final database; in `route-8` the north channel reached 70-101% in 5 um squares, not measured on `route-13` | `route-13` (`make check-floorplan`) |
 | Static IR drop | 2% per rail | 1.42% (9.9 mV) on VDD, 1.48% (10.3 mV) on VSS | `signoff-8` (`route-13`) |
 
 The block is one flat level, so its own timing is its flat timing. Placement figures rest on placement parasitics, ideal clocks and the typical-only SRAM models with a 10% derate, so they are estimates; routed figures are the sign-off command's, on parasitics it extracted from the final database.
@@ -81,7 +81,7 @@ Every failing sign-off item of `signoff-8`, one row per item, and each own check
 - Routing: `route-13` ended with 4 router violations after 16 rounds in 2 h 48 min at 39.5 GB (345 after 4 h 24 min in `route-8`). The sign-off command counts the same 4: two M3 spacings between a supply stripe and a signal wire and one M2 short at the east edge of the north-channel patch, and one M4 spacing at port 3's tracker macro; the short is LVS's one short (`signoff-8`). The deck finds no marker in a rule it judges (19 in `signoff-7`).
 - Electrical: `signoff-8` finds 40 pins over the slew limit at SS (up to 0.396 ns against 0.32; 86 pins up to 0.79 ns and one capacitance miss in `signoff-7`). The step after global routing repairs slew and capacitance before hold (`post_global_route.tcl`); in `route-13` it repaired the 17 misses it saw there with 30 buffers, and the 40 appear on the routed parasitics, where the ECO, which only swaps thresholds, cannot repair them. Clock-pin slew misses on one pin, the mgmt reset synchronizer's first flop, at 61.5 ps against 60 at TT (16 pins in `signoff-7`).
 - Clocks: the 5th to 95th percentile spread of the register clock arrivals was 83.1 ps after the tree, 84.0 ps at global route and 83.5 ps routed in `route-8`, over the 60 ps of the skew budget; the estimate held, the tree itself is what is too wide. It was not measured on `route-13`.
-- The bus plan check fails 9 of 100 items on `route-8`'s final database: hops of 50.1 to 58.9 um on five segments, and setup into the four east header stations of -6.6 to -114.9 ps. The plan first named only the horizontal layers, and six segments had 75 to 88% of their wire on them; it now plans their vertical runs on M5, and they have 97 to 100% on the planned layers (15 fails against the first plan, 22 on `route-6`). Inserting the repeaters every 40 um for the planned 50 cost 35 ps of setup after the tree in `route-10`, so they stay at 50 um.
+- The bus plan check fails 12 of 100 items on `route-13`'s final database (9 on `route-8`'s): hops of 50.0 to 57.6 um on nine segments, 87% of the wire on the planned layers on two segments, and setup of -7.6 ps into port 0's east header station (-6.6 to -114.9 ps into the four east stations on `route-8`). The plan first named only the horizontal layers, and six segments had 75 to 88% of their wire on them; it now plans their vertical runs on M5 (15 fails on `route-8` against the first plan, 22 on `route-6`). Inserting the repeaters every 40 um for the planned 50 cost 35 ps of setup after the tree in `route-10`, so they stay at 50 um.
 - The cell count is 72,689 at the lowest decoder setting against about 50,000 planned (`signoff-8`). The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
