@@ -6,14 +6,18 @@ quad_agent is the port-quad access agent of the switch, a flat ASAP7 block of
 and 250 MHz on ``mgmt_clk``. The switch carries eight of them. These notes
 give what the top needs to place, feed, clock and time it.
 
-**The block is not signed off.** The figures below come from the final
-database of run ``route-8`` as rebuilt with the repaired ECO for sign-off run
-``signoff-7`` (commit ``50fff89``). That database misses setup by 247.7 ps
-at SS (776 endpoints) and hold by 14.5 ps at FF (16 endpoints), and the
-router left 313 violations in one patch of the north channel. The run record
-"Route-8: the cause of the loss at global route" gives the details. Every
-figure here was read back from the views by ``make views-check``, unless it
-names another run.
+**The block is not signed off.** The latest final database is that of run
+``route-13`` (commit ``67a1a50``), signed off as ``signoff-8``: it misses
+setup by 57.2 ps at SS (132 endpoints), hold by 7.0 to 8.0 ps (up to 29
+endpoints) and removal by 3.8 ps at FF in shift, and the router left 4
+violations. Its views, written by ``make signoff``, pass ``make
+views-check``: every port group of the Liberty views agrees with the block
+within 4.2 ps at SS and FF. The tables and figures below were read from the
+views of run ``route-8`` as rebuilt for sign-off run ``signoff-7`` (commit
+``50fff89``), where the block missed setup by 247.7 ps; they have not been
+read again on ``route-13``'s views, except where a section names that run.
+The run record "Route-8: the cause of the loss at global route" gives the
+details of those figures.
 
 Views
 -----
@@ -116,7 +120,8 @@ chip's budget. The sign-off analysis holds each M7 strap at the supply along
 its whole length, so everything above the straps belongs to the top's share.
 That includes the drop along an M7 strap between two of the top's M8
 crossings, so the top's M8 pitch counts against the top. The block used
-1.42% on VDD and 1.48% on VSS in sign-off run ``signoff-7``. This rests on
+1.42% on VDD and 1.48% on VSS in sign-off run ``signoff-8`` (the same in
+``signoff-7``). This rests on
 the macro power estimates below.
 
 Clocks and insertion delay

@@ -52,7 +52,7 @@ Other targets:
 - `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers). `CHECK_DB=` names another database, such as the final one.
 - `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
 - `make xcheck`, `make scan-sim`, `make bus-plan`: the project's own checks (four-state simulation after reset in Icarus, scan shift through every chain of the placed or final netlist, the routed database against the bus plan). Each has a `-fail` target that runs it on a broken input and passes only when the check reports that input.
-- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command, which writes its figures to `runs/signoff.csv`, the own checks with the floorplan check on the final database, and `make views`. It runs outside CI. From a clean checkout it took 4 h 22 min in `route-3`, 2 h 11 min of it in detailed routing; detailed routing alone took 3 h 30 min in `route-4`.
+- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command, which writes its figures to `runs/signoff.csv`, the own checks with the floorplan check on the final database, and `make views`. It runs outside CI. In `route-13`, `make final` took 4 h 22 min from a clean clone (2 h 48 min of it in detailed routing on 10 threads, at 39.5 GB), and the rest of `make signoff` 66 min.
 
 ## Tools
 
@@ -85,4 +85,4 @@ Every failing sign-off item of `signoff-8`, one row per item, and each own check
 - The cell count is 72,689 at the lowest decoder setting against about 50,000 planned (`signoff-8`). The planned size was corrected and the design neither padded nor cut (`runs/synth-1.rst`).
 - Two mutants survive. One forces the bridge's write flag to 1 between accesses, when no slice reads it; the other inverts the clock of one queue entry's gate, so that the entry captures the same value half a cycle early while it is not yet valid. By that reasoning neither can change an output, but the sign-off command could not prove it. The bench gained a full-queue drain and reads under traffic that must leave every register unchanged; in throwaway copies they catch a queue that drains youngest first and a read taken for a write, which the old bench passed.
 - `make bench`, the bench on the kit's own cell models in Verilator, fails `core_reset` and `mgmt_reset`. Verilator turns the rising-edge rows of the kit flop's table into blocking assignments in one block, so the second stage of each reset synchronizer takes the first stage's new value on the same edge and every reset releases a cycle early. `make kit-model-case` shows it on a two-flop case (Verilator releases on edge 1, Icarus and the model's code on edge 2) and fails while Verilator disagrees. `make bench-icarus` runs the same bench on the same kit models in Icarus, where both reset runs pass (all ten runs pass in about 15 minutes). The Verilator runs stay listed as a miss.
-- The hand-off views of `make views` come from the final database of `route-8` as rebuilt for `signoff-7`, and `make views-check` reads each one back and passes (`doc/integration.rst`): every port group agrees with the block within 5 ps at SS and FF. The setup arcs of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]`, which the block bounds by a maximum delay that ignores clock latency, are written from the block's timing rather than by `write_timing_model`, which had counted the clock insertion into them (197 to 341 ps off). No top-level run has read the views.
+- The hand-off views of `make views` come from the final database of `route-13`, written by its `make signoff`, and `make views-check` reads each one back and passes: every port group agrees with the block within 4.2 ps at SS and FF. The tables of `doc/integration.rst` were read on `route-8`'s views and have not been read again on these. The setup arcs of `core_rst_n`, `mgmt_rst_n` and `scan_in[0]`, which the block bounds by a maximum delay that ignores clock latency, are written from the block's timing rather than by `write_timing_model`, which had counted the clock insertion into them (197 to 341 ps off). No top-level run has read the views.
