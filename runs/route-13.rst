@@ -138,3 +138,14 @@ checks passed:
 IR drop is 1.48% (10.3 mV), power 114.1 mW on the workload, 72,689 cells
 after synthesis and 98,479 placed. Each failing item has its own row in
 ``signoff/pending`` with its figure.
+
+The project's own checks in ``make signoff``, on the final database: xcheck
+passes (2,272 cycles with no unknown output), the scan shift passes on 8
+chains of 23,259 flops, the floorplan check is clean (SLVT 10.8% of 98,142
+cells; west 58.7%, array 50.0%, east 54.7% cell density), and the bus plan
+check fails 12 of 100 items (9 on ``route-8``): hops of 50.0 to 57.6 um on
+nine segments, 87% of the wire on the planned layers on two, and -7.6 ps of
+setup into port 0's east header station. ``make views`` wrote the views, and
+``make views-check``, run after it, passes with every port group within
+4.2 ps of the block. ``make signoff`` took 66 min after ``make final`` and
+ended with the sign-off run's and the bus plan's failures.

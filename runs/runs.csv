@@ -67,3 +67,4 @@ route-12t,761042b (port 0's rights table upside down),detailed route (stopped in
 cts-13,67a1a50 (clean clone; configured port and HOST_ID at departure),clock tree and repair,-57.2,-2168.2,-8.8,not run,not run,26173,65,,,route-13.rst
 grt-13,67a1a50 (clean clone),global route and hold repair,-55.5,-4937.4,3.9,0,not run,26200,65,,,route-13.rst
 route-13,67a1a50 (clean clone),detailed route (routed parasitics before the ECO),-127.8,-32001.5,-8.0,0,4 after 16 rounds,26200,65,,16,route-13.rst
+eco-13,67a1a50 (clean clone),ECO threshold swap and final stage (signoff-8),-57.2,-2332.1,-8.0,0,4 in the sign-off routing check,16572,64.7,,16,route-13.rst
