@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in. The RTL frozen in `runs/freeze.rst` has since been repaired at commit `67a1a50`: a port hands out west credits only once software has configured it, a redirected header takes HOST_ID as it departs, the core reset's one-time events come from registered copies, and elaboration stops outside 4 to 8 decoders. The latest run, `route-13` (`runs/route-13.rst`), built that commit by `make final` from a clean clone in 4 h 22 min, with port 0's rights table upside down: detailed routing ended with 4 violations after 16 rounds (345 in `route-8`) and setup after the ECO's threshold swap at -57.2 ps (-247.7 ps). `make signoff` then ran on it in the same clone at commit `e044650`, whose later commits change only the bench, checks and documents, so no stage was rebuilt. Its sign-off run, `signoff-8`, gave SIGNOFF FAIL: drc failed only because its pending row covered nothing (the deck's judged rules now pass), and routing (4 violations in three rules), lvs (1 short), slack (setup -57.2 ps at SS on 132 endpoints, hold -7.0 to -8.0 ps on 1 to 29 endpoints, one removal miss of 3.8 ps), electrical (40 slew pins) and clocks stay open, each item in its own pending row.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in. The RTL frozen in `runs/freeze.rst` has since been repaired at commit `67a1a50`: a port hands out west credits only once software has configured it, a redirected header takes HOST_ID as it departs, the core reset's one-time events come from registered copies, and elaboration stops outside 4 to 8 decoders. The latest run, `route-13` (`runs/route-13.rst`), built that commit by `make final` from a clean clone in 4 h 22 min, with port 0's rights table upside down: detailed routing ended with 4 violations after 16 rounds (345 in `route-8`) and setup after the ECO's threshold swap at -57.2 ps (-247.7 ps). `make signoff` then ran on it in the same clone at commit `e044650`; the commits between `67a1a50` and it change only the bench, checks and documents, so no stage was rebuilt. Its sign-off run, `signoff-8`, gave SIGNOFF FAIL: drc failed only because its pending row covered nothing (the deck found no marker in a rule it judges; the row is removed), and routing (4 violations in three rules), lvs (1 short), slack (setup -57.2 ps at SS on 132 endpoints, hold -7.0 to -8.0 ps on 1 to 29 endpoints, one removal miss of 3.8 ps), electrical (40 slew pins) and clocks (one clock pin at 61.5 ps against 60) stay open, each failing item in its own pending row. Of the project's own checks, xcheck, the scan shift, the floorplan check and the views check pass, and the bus plan fails 12 of 100 items.
 
 ![Final quad_agent, run route-13](doc/figures/layout.png)
 
