@@ -59,7 +59,7 @@ ci-flow: legal-place
 # The sign-off checks run beside the flow, on the cores that its eight
 # threads leave.
 CI_SIGNOFF_CORES = 6
-test: lint decoder-range
+test: lint decoder-range drc-own-fail
 	$(MAKE) -j2 signoff-ci ci-flow
 
 # FULL SIGN-OFF
@@ -67,7 +67,7 @@ test: lint decoder-range
 # scripts with the floorplan check on the final database, and the hand-off
 # views. Every one runs, and any failure fails the target.
 signoff: final
-	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan views CHECK_DB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) -k signoff-run xcheck scan-sim check-floorplan bus-plan drc-own views CHECK_DB=$(FLOW_RESULTS)/6_final.odb
 
 # The run writes its figures to runs/signoff.csv, which is committed with the
 # run's record.

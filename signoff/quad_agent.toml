@@ -20,6 +20,13 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# The flow's deck, which drc runs on this kit, judges M1.S.1 to M3.S.1 only
+# between edges over 36 nm, and runs on a fifth of the die's windows. This
+# deck measures each metal's smallest gap at every edge length on the whole
+# die (its head says more); its items are own/metal_spacing/RULE.
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]

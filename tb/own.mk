@@ -2,7 +2,7 @@ OWN_DIR   := build/own
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 
-.PHONY: xcheck xcheck-fail scan-prepare scan-sim scan-sim-fail
+.PHONY: xcheck xcheck-fail scan-prepare scan-sim scan-sim-fail drc-own drc-own-fail
 
 # X CHECK
 # Icarus cannot elaborate the ordering queue, so the RTL is elaborated by
@@ -95,3 +95,36 @@ scan-sim-fail: scan-prepare
 	@grep -q "^SCAN FAIL chain $(SCAN_BROKEN): scan_out\[$(SCAN_BROKEN)\] follows scan_in\[$(SCAN_BROKEN)\] at no length" \
 	  $(SCAN_FAIL_DIR)/scan.log
 	@echo "scan-sim-fail: the broken chain $(SCAN_BROKEN) was reported"
+
+# METAL SPACING AT EVERY EDGE LENGTH
+# The deck that the sign-off command's drc check also runs (decks.own), on
+# the whole of the final GDS, and its report judged: no marker may stand.
+# The -fail target runs it on two small layouts written for the purpose: a
+# line end and a wire 3 nm under the M3 gap must give two M3.S.1 markers,
+# and the same at the gap on every metal none.
+DRC_OWN_DECK   := signoff/decks/metal_spacing.drc
+DRC_OWN_GDS    ?= build/flow/results/6_final.gds
+DRC_OWN_DIR    := $(OWN_DIR)/metal_spacing
+DRC_OWN_THREADS = 8
+
+# $(1) GDS, $(2) report, $(3) expected markers (RULE:COUNT,...)
+define drc_own_run
+	klayout -b -r $(DRC_OWN_DECK) -rd input=$(abspath $(1)) -rd top_cell=quad_agent \
+	  -rd report=$(abspath $(2)) -rd thr=$(DRC_OWN_THREADS) > $(basename $(2)).log 2>&1
+	klayout -b -r signoff/decks/metal_spacing_report.py -rd report=$(2) -rd expect=$(3) > $(basename $(2)).txt; \
+	  status=$$?; cat $(basename $(2)).txt; exit $$status
+endef
+
+.PHONY: drc-own drc-own-fail
+drc-own:
+	@test -f $(DRC_OWN_GDS) || { echo "drc-own: no GDS at $(DRC_OWN_GDS)"; exit 1; }
+	mkdir -p $(DRC_OWN_DIR)
+	$(call drc_own_run,$(DRC_OWN_GDS),$(DRC_OWN_DIR)/final.lyrdb,)
+
+drc-own-fail:
+	rm -rf $(DRC_OWN_DIR)/cases
+	mkdir -p $(DRC_OWN_DIR)/cases
+	klayout -b -r signoff/decks/metal_spacing_cases.py -rd folder=$(DRC_OWN_DIR)/cases
+	$(call drc_own_run,$(DRC_OWN_DIR)/cases/good.gds,$(DRC_OWN_DIR)/cases/good.lyrdb,)
+	$(call drc_own_run,$(DRC_OWN_DIR)/cases/bad.gds,$(DRC_OWN_DIR)/cases/bad.lyrdb,M3.S.1:2)
+	@echo "drc-own-fail: the bad layout's two M3 gaps were reported, and nothing in the good one"

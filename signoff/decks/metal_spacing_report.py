@@ -1,0 +1,58 @@
+"""Reads the report of the metal spacing deck and judges it.
+
+  klayout -b -r signoff/decks/metal_spacing_report.py -rd report=FILE.lyrdb [-rd expect=M3.S.1:2]
+
+Prints the markers of each rule with the first places (um). Exits 1 when the
+report is missing, unreadable, is not on quad_agent or lacks one of the
+deck's seven rules, and when the markers differ from what is expected:
+none, or exactly the counts given by expect (RULE:COUNT, comma separated).
+"""
+
+import collections
+import re
+import sys
+from pathlib import Path
+from xml.etree import ElementTree
+
+RULES = [f"M{n}.S.1" for n in range(1, 8)]
+SHOWN = 8
+
+path = Path(report)  # noqa: F821, given by klayout -rd report=
+wanted = {}
+for entry in filter(None, globals().get("expect", "").split(",")):
+    rule, count = entry.split(":")
+    wanted[rule] = int(count)
+
+
+def fail(text):
+    print(f"METAL SPACING FAIL: {text}")
+    sys.exit(1)
+
+
+try:
+    root = ElementTree.parse(path).getroot()
+except (OSError, ElementTree.ParseError) as error:
+    fail(f"no readable report at {path}: {error}")
+if root.findtext("top-cell") != "quad_agent":
+    fail(f"{path} is not a report on quad_agent")
+declared = [entry.findtext("name") for entry in root.iterfind("categories/category")]
+if missing := [rule for rule in RULES if rule not in declared]:
+    fail(f"the deck did not run {', '.join(missing)}")
+
+places = collections.defaultdict(list)
+for item in root.iterfind("items/item"):
+    rule = item.findtext("category", "").strip("'\"")
+    text = " ".join(value.text or "" for value in item.iterfind("values/value"))
+    points = [tuple(map(float, pair)) for pair in re.findall(r"(-?\d[\d.e+-]*),(-?\d[\d.e+-]*)", text)]
+    if rule not in RULES or not points:
+        fail(f"a marker that can't be read: {rule} {text[:80]}")
+    places[rule].append(min(points))
+
+for rule in RULES:
+    found = places.get(rule, [])
+    shown = "; ".join(f"({x:.3f}, {y:.3f})" for x, y in sorted(found)[:SHOWN])
+    print(f"{rule}: {len(found)} markers" + (f" at {shown}" + (" ..." if len(found) > SHOWN else "") if found else ""))
+counts = {rule: len(found) for rule, found in places.items()}
+if counts != wanted:
+    fail(f"markers {counts or 'none'}, expected {wanted or 'none'}")
+print(f"METAL SPACING PASS: markers {counts or 'none'}, as expected")
