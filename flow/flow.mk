@@ -47,7 +47,10 @@ ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash \
 ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
 ECO_INPUTS = $(FLOW_BUILD)/route.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,eco_extract.tcl eco_load.tcl eco.tcl stage_report.tcl)
 ECO_SECTIONS = DETAILED ROUTE
-FINAL_INPUTS = $(FLOW_BUILD)/eco.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
+REPAIR_INPUTS = $(FLOW_BUILD)/eco.hash \
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,repair_nets.py eco_hold_nets.py eco_route.tcl eco_splice.py)
+REPAIR_SECTIONS = DETAILED ROUTE
+FINAL_INPUTS = $(FLOW_BUILD)/repair.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL
 
 # The lines of the named sections of config.mk; TOP is what stands above the
@@ -74,11 +77,13 @@ $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/cts.hash flow-stamp-force
 	$(call content_hash,$(ROUTE_INPUTS),$(ROUTE_SECTIONS))
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash flow-stamp-force
 	$(call content_hash,$(ECO_INPUTS),$(ECO_SECTIONS))
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
+$(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
+	$(call content_hash,$(REPAIR_INPUTS),$(REPAIR_SECTIONS))
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/repair.hash flow-stamp-force
 	$(call content_hash,$(FINAL_INPUTS),$(FINAL_SECTIONS))
 
 # STAGES
-.PHONY: synth floorplan legal-place place cts route eco final
+.PHONY: synth floorplan legal-place place cts route eco repair final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 legal-place: $(FLOW_RESULTS)/3_5_place_dp.odb
@@ -86,6 +91,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_eco.odb
+repair: $(FLOW_RESULTS)/5_repair.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.hash
@@ -178,9 +184,37 @@ eco-trial: $(FLOW_RESULTS)/5_eco.odb
 	$(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/eco_splice.py $(ECO_TRIAL_RESULTS)/5_4_eco_hold_routed.odb \
 	  $(ECO_TRIAL_RESULTS)/5_4_eco_grt.odb $(ECO_TRIAL_RESULTS)/5_4_eco_nets.txt $(ECO_TRIAL_RESULTS)/5_4_eco.odb
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/final.hash
+# ROUTE REPAIR
+# The violations that the detailed router left after its last round are
+# repaired on the ECO's database, in a work folder of its own: the signal
+# nets that its report names lose their wires (repair_nets.py), every other
+# net is held as special wiring, the router routes the taken-up nets alone,
+# and their new wires are copied into the database that kept every other
+# wire, as in the trial ECO. The router's report of the repair's own route
+# is repair/reports/.../5_5_repair_drc.rpt.
+REPAIR_WORK = $(FLOW_BUILD)/repair
+REPAIR_RESULTS = $(REPAIR_WORK)/results/asap7/quad_agent/base
+$(FLOW_RESULTS)/5_repair.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/repair.hash
+	rm -rf $(REPAIR_WORK)
+	mkdir -p $(REPAIR_RESULTS)
+	$(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/repair_nets.py $(FLOW_RESULTS)/5_eco.odb \
+	  $(FLOW_BUILD)/orfs/reports/asap7/quad_agent/base/5_route_drc.rpt $(REPAIR_RESULTS)/5_5_repair_open.odb \
+	  $(REPAIR_RESULTS)/5_5_repair_nets.txt
+	if [ -s $(REPAIR_RESULTS)/5_5_repair_nets.txt ]; then \
+	  $(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/eco_hold_nets.py \
+	    $(REPAIR_RESULTS)/5_5_repair_open.odb $(REPAIR_RESULTS)/5_5_repair_hold.odb $(REPAIR_RESULTS)/5_5_repair_held.txt && \
+	  cmp $(REPAIR_RESULTS)/5_5_repair_nets.txt <(sort $(REPAIR_RESULTS)/5_5_repair_held.txt | sed '/^$$/d') && \
+	  $(ORFS_LATE) WORK_HOME=$(REPAIR_WORK) NUM_CORES=$(ROUTE_THREADS) ECO_ROUTE_STEM=5_5_repair \
+	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route run && \
+	  $(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/eco_splice.py \
+	    $(REPAIR_RESULTS)/5_5_repair_hold_routed.odb $(REPAIR_RESULTS)/5_5_repair_open.odb \
+	    $(REPAIR_RESULTS)/5_5_repair_nets.txt $(REPAIR_RESULTS)/5_5_repair.odb; \
+	else cp $(FLOW_RESULTS)/5_eco.odb $(REPAIR_RESULTS)/5_5_repair.odb; fi
+	cp $(REPAIR_RESULTS)/5_5_repair.odb $@
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_repair.odb $(FLOW_BUILD)/final.hash
 	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.*
-	cp $(FLOW_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_repair.odb $(ORFS_RESULTS)/5_2_route.odb
 	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(addprefix $(ORFS_RESULTS)/,6_final.gds 6_final.v 6_final.sdc 6_final.spef) $(FLOW_RESULTS)/
 	cp $(ORFS_RESULTS)/6_final.odb $@

@@ -107,4 +107,6 @@ for name in (line.strip() for line in open(names_path)):
     copied += 1
 
 print(f"ECO: {copied} wires copied, {len(missing)} nets without a wire in the routed database")
+if missing:
+    sys.exit(f"ECO: the router left {len(missing)} listed nets without a wire, such as {missing[0]}")
 odb.write_db(target_db, out_path)

@@ -1,0 +1,63 @@
+# Takes up the wires of the signal nets that the detailed router's last
+# report names in its violations, so that the repair routes them again.
+#   openroad -python -no_init -exit repair_nets.py DB REPORT OUT_DB NAMES
+# Every violation is printed with its nets. A supply net keeps its wires:
+# only signal nets are routed again. The stage stops when the report can't
+# be read; a report without violations leaves nothing to route.
+import re
+import sys
+
+import odb
+
+source, report_path, target, names_path = sys.argv[1:5]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+
+BBOX = re.compile(r"\s*bbox = \( ([^,]+), ([^)]+) \) - \( ([^,]+), ([^)]+) \) on Layer (\S+)")
+violations = []
+with open(report_path) as report:
+    current = None
+    for number, line in enumerate(report, 1):
+        if match := re.match(r"\s*violation type: (.*)", line):
+            current = {"type": match[1].strip(), "nets": [], "place": None}
+            violations.append(current)
+        elif current is None:
+            if line.strip():
+                sys.exit(f"repair: {report_path}:{number}: a line before any violation: {line.strip()}")
+        elif "srcs:" in line:
+            current["nets"] = re.findall(r"\bnet:(\S+)", line)
+        elif match := BBOX.match(line):
+            current["place"] = (float(match[1]), float(match[2]), match[5])
+for violation in violations:
+    if violation["place"] is None:
+        sys.exit(f"repair: {report_path}: the violation {violation['type']} has no place")
+
+
+def find_net(name):
+    return block.findNet(name) or block.findNet(name.replace("\\", ""))
+
+
+rerouted = {}
+for violation in violations:
+    x, y, layer = violation["place"]
+    signal = []
+    for name in violation["nets"]:
+        net = find_net(name)
+        if net is None:
+            sys.exit(f"repair: the report names net {name}, which the database does not hold")
+        if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+            signal.append(net)
+            rerouted[net.getName()] = net
+    print(f"repair: {violation['type']} on {layer} at ({x:.3f}, {y:.3f}) um, nets {' '.join(violation['nets']) or 'none named'}; "
+          + (f"routed again: {' '.join(net.getName() for net in signal)}" if signal else "no signal net to route again"))
+
+for net in rerouted.values():
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if not net.getGuides():
+        sys.exit(f"repair: net {net.getName()} has no route guide for the router")
+print(f"repair: {len(violations)} violations in the router's report, {len(rerouted)} signal nets taken up")
+with open(names_path, "w") as out:
+    out.write("".join(name + "\n" for name in sorted(rerouted)))
+odb.write_db(db, target)

@@ -35,6 +35,7 @@ The test command is `make test`. CI runs it through `.ci/run`. It runs:
 
 - `make lint`: Verilator lint of the RTL.
 - `make decoder-range`: elaboration must stop, naming the count, at 3, 9 and 12 decoders a port, and pass at 4 and 8.
+- `make drc-own-fail`: the project's metal spacing deck (below) on two small layouts that it writes: a line end and a wire 3 nm under the M3 gap must give two `M3.S.1` markers, and the same shapes at each metal's gap none.
 - `make signoff-ci`: `signoff run signoff/quad_agent.toml --only lock,design,bench,mutants,coverage`, on 6 cores beside the flow.
 - `make ci-flow`: the flow through global placement and legalization, without timing repair, then the placement checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check, each of the two also run once on a bad input that must fail, `signoff run --early` on the placed database, and the placement report.
 
@@ -43,7 +44,8 @@ Other targets:
 - `make model`: the Murphi models of the ordering queue and the pipeline (needs the Debian package rumur). It runs outside CI.
 - `make bench`: the bench's ten runs in Verilator on the kit's cell models (two fail, see Open). `make bench-icarus` runs the reset runs, or those named in `RUNS`, in Icarus on the same models, and `make kit-model-case` shows the Verilator fault on a small case.
 - `make cases`: regenerates `tests/cases` from the Python reference model.
-- `make synth floorplan legal-place place cts route eco final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
+- `make synth floorplan legal-place place cts route eco repair final`: the flow on OpenROAD-flow-scripts, results in `build/flow`, a database saved for each stage. A stage reruns when the content of its inputs changes. Detailed routing runs on 10 threads, every other stage on 8.
+- `make repair`: the route repair on the ECO's database, in `build/flow/repair`. The signal nets that the detailed router's last report names in its violations lose their wires, every other net is held as special wiring, the router routes the taken-up nets alone (10 threads), and their new wires are copied into the database that kept every other wire. Its log prints each violation and the nets routed again, and the router's report of its own route is `5_5_repair_drc.rpt`. `make final` reads its result.
 - `make eco`: the ECO stage on the routed database, in `build/flow/eco`. It extracts the routed parasitics in a session that writes no database, then swaps LVT cells on failing setup paths to their SLVT twins, which have the same footprint and pins, so that no wire changes and nothing is routed again. It keeps the clock network's cells and any cell with under 20 ps of hold slack, and holds SLVT under 20% of the cells. It cannot repair hold or slew, which need new cells. `make final` reads its result.
 - `make eco-trial`: a trial ECO with new and resized cells on the swap's database, in `build/flow/eco-trial`: repairs, an incremental global route, a detailed route of the changed nets with every other net held as special wiring, and a copy of their wires back. Its one run, at commit `977e127` on the database of `route-8`, made setup worse (see Open); the final stage and CI do not run it.
 - `make views`: the hand-off views of whatever final database is there, in `build/flow/views`: GDS, netlist, SPEF, the constraints of both modes, the abstract LEF (M1 to M7 blocked over the outline), a Liberty timing view and an earliest-arrival view for each of the slow and fast corners (each corner in a session of its own, without the SDC's driving cell, with the block's OCV), the pin order and the bus plan. `make views-check` reads them back in OpenROAD and OpenSTA and compares the models with the block's own timing; `make views-check-fail` sees it fail on a broken copy. `make signoff` builds the views too.
@@ -51,8 +53,9 @@ Other targets:
 - `make place-report`: timing and the H3 path of the placed database.
 - `make check-floorplan`: the placed design and the flow settings held to the floorplan and scan targets (utilization, SLVT share, region density, keep-outs, pin sides and layers, macro orientation, chains, routing layers). `CHECK_DB=` names another database, such as the final one.
 - `make unit-count`: a second synthesis with the hierarchy kept, and the cells of each unit.
+- `make drc-own`: the metal spacing deck `signoff/decks/metal_spacing.drc` on the whole final GDS, with each marker's place; no marker may stand. It measures each metal's smallest gap (18 nm on M1 to M3, 24 on M4 and M5, 32 on M6 and M7) between any two edges, whatever their length. The sign-off command runs the same deck in its drc check (`decks.own`, items `own/metal_spacing/RULE`), since the flow's deck that drc runs on this kit judges M1.S.1 to M3.S.1 only between edges over 36 nm and reads a fifth of the die (see Open).
 - `make xcheck`, `make scan-sim`, `make bus-plan`: the project's own checks (four-state simulation after reset in Icarus, scan shift through every chain of the placed or final netlist, the routed database against the bus plan). Each has a `-fail` target that runs it on a broken input and passes only when the check reports that input.
-- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command, which writes its figures to `runs/signoff.csv`, the own checks with the floorplan check on the final database, and `make views`. It runs outside CI. In `route-13`, `make final` took 4 h 22 min from a clean clone (2 h 48 min of it in detailed routing on 10 threads, at 39.5 GB), and the rest of `make signoff` 66 min.
+- `make signoff`: rebuilds the design to GDS, then runs the whole sign-off command, which writes its figures to `runs/signoff.csv`, the own checks with the floorplan check and the metal spacing deck on the final database, and `make views`. It runs outside CI. In `route-13`, `make final` took 4 h 22 min from a clean clone (2 h 48 min of it in detailed routing on 10 threads, at 39.5 GB), and the rest of `make signoff` 66 min.
 
 ## Tools
 
