@@ -14,7 +14,7 @@ db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 
-BBOX = re.compile(r"\s*bbox = \( ([^,]+), ([^)]+) \) - \( ([^,]+), ([^)]+) \) on Layer (\S+)")
+BBOX = re.compile(r"\s*bbox = \(\s*([^,\s]+),\s*([^)\s]+)\s*\) - \(\s*([^,\s]+),\s*([^)\s]+)\s*\) on Layer (\S+)")
 violations = []
 with open(report_path) as report:
     current = None
