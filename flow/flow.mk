@@ -186,31 +186,44 @@ eco-trial: $(FLOW_RESULTS)/5_eco.odb
 
 # ROUTE REPAIR
 # The violations that the detailed router left after its last round are
-# repaired on the ECO's database, in a work folder of its own: the signal
-# nets that its report names lose their wires (repair_nets.py), every other
-# net is held as special wiring, the router routes the taken-up nets alone,
-# and their new wires are copied into the database that kept every other
-# wire, as in the trial ECO. The router's report of the repair's own route
-# is repair/reports/.../5_5_repair_drc.rpt.
+# repaired on the ECO's database, in a work folder of its own, in up to
+# REPAIR_ROUNDS rounds. In each, the signal nets that the last report names
+# lose their wires (repair_nets.py), every other net is held as special
+# wiring, the router routes the taken-up nets alone, and their new wires
+# are copied into the database that kept every other wire, as in the trial
+# ECO. A round reads the report of the round before it, so a net that the
+# router left against a held one is routed again with that one taken up too.
+# The rounds end when a report holds no violation. Taking up every net
+# within 1.0 um or 0.3 um of each violation as well (306 and 109 nets on
+# route-14) left 1,678 violations after four of the router's iterations and
+# 995 after three, and was stopped. Each round's report is repair/reports/.../5_5_repair<N>_drc.rpt.
 REPAIR_WORK = $(FLOW_BUILD)/repair
 REPAIR_RESULTS = $(REPAIR_WORK)/results/asap7/quad_agent/base
+REPAIR_REPORTS = $(REPAIR_WORK)/reports/asap7/quad_agent/base
+REPAIR_ROUNDS = 3
 $(FLOW_RESULTS)/5_repair.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/repair.hash
 	rm -rf $(REPAIR_WORK)
-	mkdir -p $(REPAIR_RESULTS)
-	$(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/repair_nets.py $(FLOW_RESULTS)/5_eco.odb \
-	  $(FLOW_BUILD)/orfs/reports/asap7/quad_agent/base/5_route_drc.rpt $(REPAIR_RESULTS)/5_5_repair_open.odb \
-	  $(REPAIR_RESULTS)/5_5_repair_nets.txt
-	if [ -s $(REPAIR_RESULTS)/5_5_repair_nets.txt ]; then \
+	mkdir -p $(REPAIR_RESULTS) $(REPAIR_REPORTS)
+	cp $(FLOW_RESULTS)/5_eco.odb $(REPAIR_RESULTS)/5_5_repair0.odb
+	cp $(FLOW_BUILD)/orfs/reports/asap7/quad_agent/base/5_route_drc.rpt $(REPAIR_REPORTS)/5_5_repair0_drc.rpt
+	set -e; last=0; \
+	for round in $$(seq 1 $(REPAIR_ROUNDS)); do \
+	  stem=$(REPAIR_RESULTS)/5_5_repair$$round; \
+	  echo "route repair: round $$round"; \
+	  $(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/repair_nets.py $(REPAIR_RESULTS)/5_5_repair$$last.odb \
+	    $(REPAIR_REPORTS)/5_5_repair$${last}_drc.rpt $${stem}_open.odb $${stem}_nets.txt; \
+	  [ -s $${stem}_nets.txt ] || break; \
 	  $(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/eco_hold_nets.py \
-	    $(REPAIR_RESULTS)/5_5_repair_open.odb $(REPAIR_RESULTS)/5_5_repair_hold.odb $(REPAIR_RESULTS)/5_5_repair_held.txt && \
-	  cmp $(REPAIR_RESULTS)/5_5_repair_nets.txt <(sort $(REPAIR_RESULTS)/5_5_repair_held.txt | sed '/^$$/d') && \
-	  $(ORFS_LATE) WORK_HOME=$(REPAIR_WORK) NUM_CORES=$(ROUTE_THREADS) ECO_ROUTE_STEM=5_5_repair \
-	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route run && \
+	    $${stem}_open.odb $${stem}_hold.odb $${stem}_held.txt; \
+	  cmp $${stem}_nets.txt <(sort $${stem}_held.txt | sed '/^$$/d'); \
+	  $(ORFS_LATE) WORK_HOME=$(REPAIR_WORK) NUM_CORES=$(ROUTE_THREADS) ECO_ROUTE_STEM=5_5_repair$$round \
+	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_repair$${round}_route run; \
 	  $(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/eco_splice.py \
-	    $(REPAIR_RESULTS)/5_5_repair_hold_routed.odb $(REPAIR_RESULTS)/5_5_repair_open.odb \
-	    $(REPAIR_RESULTS)/5_5_repair_nets.txt $(REPAIR_RESULTS)/5_5_repair.odb; \
-	else cp $(FLOW_RESULTS)/5_eco.odb $(REPAIR_RESULTS)/5_5_repair.odb; fi
-	cp $(REPAIR_RESULTS)/5_5_repair.odb $@
+	    $${stem}_hold_routed.odb $${stem}_open.odb $${stem}_nets.txt $${stem}.odb; \
+	  last=$$round; \
+	done; \
+	echo "route repair: $$(grep -c 'violation type' $(REPAIR_REPORTS)/5_5_repair$${last}_drc.rpt) violations left after round $$last"; \
+	cp $(REPAIR_RESULTS)/5_5_repair$$last.odb $@
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_repair.odb $(FLOW_BUILD)/final.hash
 	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.*
