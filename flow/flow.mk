@@ -50,7 +50,7 @@ ECO_SECTIONS = DETAILED ROUTE
 REPAIR_INPUTS = $(FLOW_BUILD)/eco.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,repair_nets.py eco_hold_nets.py eco_route.tcl eco_splice.py)
 REPAIR_SECTIONS = DETAILED ROUTE
-FINAL_INPUTS = $(FLOW_BUILD)/repair.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
+FINAL_INPUTS = $(FLOW_BUILD)/eco.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL
 
 # The lines of the named sections of config.mk; TOP is what stands above the
@@ -79,7 +79,7 @@ $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash flow-stamp-force
 	$(call content_hash,$(ECO_INPUTS),$(ECO_SECTIONS))
 $(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
 	$(call content_hash,$(REPAIR_INPUTS),$(REPAIR_SECTIONS))
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/repair.hash flow-stamp-force
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
 	$(call content_hash,$(FINAL_INPUTS),$(FINAL_SECTIONS))
 
 # STAGES
@@ -184,10 +184,14 @@ eco-trial: $(FLOW_RESULTS)/5_eco.odb
 	$(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/eco_splice.py $(ECO_TRIAL_RESULTS)/5_4_eco_hold_routed.odb \
 	  $(ECO_TRIAL_RESULTS)/5_4_eco_grt.odb $(ECO_TRIAL_RESULTS)/5_4_eco_nets.txt $(ECO_TRIAL_RESULTS)/5_4_eco.odb
 
-# ROUTE REPAIR
+# ROUTE REPAIR (TRIAL)
 # The violations that the detailed router left after its last round are
 # repaired on the ECO's database, in a work folder of its own, in up to
-# REPAIR_ROUNDS rounds. In each, the signal nets that the last report names
+# REPAIR_ROUNDS rounds. The final stage does not read its result: on
+# route-14 the sign-off command's routing check found 5 M3 and 2 M4 corner
+# spacing violations between the rerouted nets and held ones, which the
+# router, holding them as special wiring, did not report (runs/route-14.rst).
+# In each round, the signal nets that the last report names
 # lose their wires (repair_nets.py), every other net is held as special
 # wiring, the router routes the taken-up nets alone, and their new wires
 # are copied into the database that kept every other wire, as in the trial
@@ -225,9 +229,9 @@ $(FLOW_RESULTS)/5_repair.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/repair.has
 	echo "route repair: $$(grep -c 'violation type' $(REPAIR_REPORTS)/5_5_repair$${last}_drc.rpt) violations left after round $$last"; \
 	cp $(REPAIR_RESULTS)/5_5_repair$$last.odb $@
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_repair.odb $(FLOW_BUILD)/final.hash
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/final.hash
 	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.*
-	cp $(FLOW_RESULTS)/5_repair.odb $(ORFS_RESULTS)/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_2_route.odb
 	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(addprefix $(ORFS_RESULTS)/,6_final.gds 6_final.v 6_final.sdc 6_final.spef) $(FLOW_RESULTS)/
 	cp $(ORFS_RESULTS)/6_final.odb $@
