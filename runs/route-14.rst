@@ -1,13 +1,13 @@
-Route-14: the route repair and the metal spacing deck
-======================================================
+Route-14: the metal spacing deck and a trial route repair
+=========================================================
 
 Run ``route-14`` rebuilt commit ``55820bd`` from synthesis to the final
 stage by ``make final``, in a clean clone with an empty build folder, then
 ran the metal spacing deck and a trial route repair of the later commits
 (``git pull`` in the clone; they change no input of synthesis, floorplan,
 placement, tree, route, ECO or final stage, so those stages were not run
-again). The
-flow's inputs up to the ECO are those of ``route-13`` (commit ``67a1a50``).
+again). The flow's inputs up to the ECO are those of ``route-13`` (commit
+``67a1a50``).
 Figures are at SS in the functional mode unless a corner is named.
 
 The rebuild
@@ -40,10 +40,9 @@ of a VDD pad, and _013241_ one 15 nm east of a VSS pad.
 The metal spacing deck on that GDS
 ----------------------------------
 
-``make drc-own`` on the final GDS before the repair (with the same four
-router violations as ``route-13``'s GDS, on which drc passed in
-``signoff-8``) reported 4 markers, all
-``M3.S.1``: two at (137.505, 130.123) um measuring 15.0 nm and two at
+``make drc-own`` on the final GDS, which reads no repair (with the same
+four router violations as ``route-13``'s GDS, on which drc passed in
+``signoff-8``), reported 4 markers, all ``M3.S.1``: two at (137.505, 130.123) um measuring 15.0 nm and two at
 (137.697, 130.393) um measuring 3.0 nm (each pad is drawn by two vias whose
 M3 differ by 3 nm, so each gap gives two edge pairs). M1 (every cell's
 layout), M2 and M4 to M7 had none. The deck took 3 min 18 s on 8 threads,
@@ -104,7 +103,7 @@ Two sign-off runs read ``route-14``:
 
 - ``signoff-10``, ``--only drc,routing,lvs`` on the final database without
   the repair (the final stage's result, ``make final``), in 13 min 12 s on
-  8 jobs, with the pending rows of this commit: all three open. drc's only
+  8 jobs, with the pending keys of this commit: all three open. drc's only
   failing item is its own deck's ``M3.S.1``, 4 markers at the two gaps
   (15.0 and 3.0 nm); the flow's deck ran on 87 of the die's 435 windows and
   found nothing that it judges. routing finds the router's 4 violations at
@@ -116,7 +115,7 @@ Two sign-off runs read ``route-14``:
   M3 gap and the M2 short between net13292 and net21605 (and on the M4 row,
   under which nothing failed); drc on its own deck's one gap, 3.0 nm at
   (137.697, 130.393) um (2 markers; no row yet); lvs found the same short.
-  Slack, electrical and clocks read as in ``signoff-8``: setup -57.2 ps on
+  Slack, electrical and clocks read nearly as in ``signoff-8``: setup -57.2 ps on
   132 endpoints (TNS -2.324 ns), hold -7.0 ps at SS and TT and -8.0 ps at
   FF (6 endpoints in func, 30 in shift), removal -3.9 ps, 40 slew pins up
   to 0.396 ns and one clock pin at 61.5 ps. Its drc check noted that the
