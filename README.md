@@ -2,7 +2,7 @@
 
 The port-quad access agent of a CXL switch. It takes request headers from four x16 port controllers, routes each by its port's HDM decoders or bus-number table, checks it against the port's peer-rights table and sends it toward the crossbar, redirecting refused requests to the host's upstream port. Completions for redirected requests are rewritten back to their requester. It is a flat ASAP7 block at 1.06 GHz with 16 SRAM macros.
 
-**Status: not signed off.** RTL, testbench, reference model and protocol models are in. The RTL frozen in `runs/freeze.rst` has since been repaired at commit `67a1a50`: a port hands out west credits only once software has configured it, a redirected header takes HOST_ID as it departs, the core reset's one-time events come from registered copies, and elaboration stops outside 4 to 8 decoders. The latest run, `route-14` (`runs/route-14.rst`), rebuilt that commit's flow inputs by `make final` from a clean clone in 4 h 30 min and repeated `route-13` figure for figure: detailed routing ended with 4 violations after 16 rounds (two of them M3 gaps of 15 and 3 nm between a signal wire and a supply via stack) and setup after the ECO's threshold swap at -57.2 ps. The sign-off command's drc check passes those M3 gaps, since the flow's deck that it runs on this kit drops every M1 to M3 spacing marker that touches an edge of 36 nm or less, and reads a fifth of the die; three `tool:` rows say so, and the project's metal spacing deck, which drc now runs on the whole die, reports both gaps. A trial route repair cleared three of the four router violations but broke corner spacing elsewhere, and the final stage does not read it. On `route-14`'s final database `signoff-10` (drc, routing and lvs only) finds drc's own deck's two gaps, the router's 4 violations and LVS's one short; the other checks' misses are those of `signoff-8` on `route-13`: slack (setup -57.2 ps at SS on 132 endpoints, hold -7.0 to -8.0 ps on 1 to 29 endpoints, one removal miss of 3.8 ps), electrical (40 slew pins) and clocks (one clock pin at 61.5 ps against 60), each failing item in its own pending row. Of the project's own checks on `route-13`, xcheck, the scan shift, the floorplan check and the views check pass, and the bus plan fails 12 of 100 items.
+**Status: not signed off.** RTL, testbench, reference model and protocol models are in. The RTL frozen in `runs/freeze.rst` has since been repaired at commit `67a1a50`: a port hands out west credits only once software has configured it, a redirected header takes HOST_ID as it departs, the core reset's one-time events come from registered copies, and elaboration stops outside 4 to 8 decoders. The latest run, `route-14` (`runs/route-14.rst`), rebuilt that commit's flow inputs by `make final` from a clean clone in 4 h 30 min and repeated `route-13` figure for figure: detailed routing ended with 4 violations after 16 rounds (two of them M3 gaps of 15 and 3 nm between a signal wire and a supply via stack) and setup after the ECO's threshold swap at -57.2 ps. The flow's deck that the sign-off command's drc check runs on this kit passes those M3 gaps, since it drops every M1 to M3 spacing marker that touches an edge of 36 nm or less, and it reads a fifth of the die; three `tool:` rows say so, and the project's metal spacing deck, which drc also runs, on the whole die, reports both gaps, which stand as a listed miss. A trial route repair cleared three of the four router violations but broke corner spacing elsewhere, and the final stage does not read it. On `route-14`'s final database `signoff-10` (drc, routing and lvs only) finds drc's own deck's two gaps, the router's 4 violations and LVS's one short; the other checks' misses are those of `signoff-8` on `route-13`: slack (setup -57.2 ps at SS on 132 endpoints, hold -7.0 to -8.0 ps on 1 to 29 endpoints, one removal miss of 3.8 ps), electrical (40 slew pins) and clocks (one clock pin at 61.5 ps against 60), each failing item in its own pending row. Of the project's own checks on `route-13`, xcheck, the scan shift, the floorplan check and the views check pass, and the bus plan fails 12 of 100 items.
 
 ![Final quad_agent, run route-13](doc/figures/layout.png)
 
