@@ -50,7 +50,9 @@ ECO_SECTIONS = DETAILED ROUTE
 REPAIR_INPUTS = $(FLOW_BUILD)/eco.hash \
   $(addprefix $(FLOW_PROJECT)/flow/scripts/,repair_nets.py eco_hold_nets.py eco_route.tcl eco_splice.py)
 REPAIR_SECTIONS = DETAILED ROUTE
-FINAL_INPUTS = $(FLOW_BUILD)/eco.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
+TRIM_INPUTS = $(FLOW_BUILD)/eco.hash $(FLOW_PROJECT)/flow/scripts/trim_supply_stacks.py
+TRIM_SECTIONS = DETAILED ROUTE
+FINAL_INPUTS = $(FLOW_BUILD)/trim.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL
 
 # The lines of the named sections of config.mk; TOP is what stands above the
@@ -79,11 +81,13 @@ $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.hash flow-stamp-force
 	$(call content_hash,$(ECO_INPUTS),$(ECO_SECTIONS))
 $(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
 	$(call content_hash,$(REPAIR_INPUTS),$(REPAIR_SECTIONS))
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
+$(FLOW_BUILD)/trim.hash: $(FLOW_BUILD)/eco.hash flow-stamp-force
+	$(call content_hash,$(TRIM_INPUTS),$(TRIM_SECTIONS))
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/trim.hash flow-stamp-force
 	$(call content_hash,$(FINAL_INPUTS),$(FINAL_SECTIONS))
 
 # STAGES
-.PHONY: synth floorplan legal-place place cts route eco repair final
+.PHONY: synth floorplan legal-place place cts route eco trim repair final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 legal-place: $(FLOW_RESULTS)/3_5_place_dp.odb
@@ -91,6 +95,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_eco.odb
+trim: $(FLOW_RESULTS)/5_trim.odb
 repair: $(FLOW_RESULTS)/5_repair.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
@@ -229,9 +234,23 @@ $(FLOW_RESULTS)/5_repair.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/repair.has
 	echo "route repair: $$(grep -c 'violation type' $(REPAIR_REPORTS)/5_5_repair$${last}_drc.rpt) violations left after round $$last"; \
 	cp $(REPAIR_RESULTS)/5_5_repair$$last.odb $@
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/final.hash
+# SUPPLY STACK TRIM
+# Where the detailed router's last report names a spacing violation between
+# a signal wire and the M3 or M4 pad of a supply via stack, that stack is
+# removed from the ECO's database (trim_supply_stacks.py), and the wire keeps
+# its place. Each violation is printed with what was done about it, in
+# trim.log. Its result stands as the routed database of the final stage.
+$(FLOW_RESULTS)/5_trim.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_BUILD)/trim.hash
+	rm -f $@
+	$(OPENROAD) -python -no_init -exit $(FLOW_PROJECT)/flow/scripts/trim_supply_stacks.py $(FLOW_RESULTS)/5_eco.odb \
+	  $(FLOW_BUILD)/orfs/reports/asap7/quad_agent/base/5_route_drc.rpt $(FLOW_RESULTS)/5_trim_new.odb \
+	  > $(FLOW_BUILD)/trim.log 2>&1 || { cat $(FLOW_BUILD)/trim.log; exit 1; }
+	grep '^trim:' $(FLOW_BUILD)/trim.log
+	mv $(FLOW_RESULTS)/5_trim_new.odb $@
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_trim.odb $(FLOW_BUILD)/final.hash
 	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.*
-	cp $(FLOW_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_trim.odb $(ORFS_RESULTS)/5_2_route.odb
 	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(addprefix $(ORFS_RESULTS)/,6_final.gds 6_final.v 6_final.sdc 6_final.spef) $(FLOW_RESULTS)/
 	cp $(ORFS_RESULTS)/6_final.odb $@
