@@ -48,9 +48,9 @@ ROUTE_SECTIONS = GLOBAL ROUTE,DETAILED ROUTE
 ECO_INPUTS = $(FLOW_BUILD)/route.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,eco_extract.tcl eco_load.tcl eco.tcl stage_report.tcl)
 ECO_SECTIONS = DETAILED ROUTE
 REPAIR_INPUTS = $(FLOW_BUILD)/eco.hash \
-  $(addprefix $(FLOW_PROJECT)/flow/scripts/,repair_nets.py eco_hold_nets.py eco_route.tcl eco_splice.py)
+  $(addprefix $(FLOW_PROJECT)/flow/scripts/,repair_nets.py router_report.py eco_hold_nets.py eco_route.tcl eco_splice.py)
 REPAIR_SECTIONS = DETAILED ROUTE
-TRIM_INPUTS = $(FLOW_BUILD)/eco.hash $(FLOW_PROJECT)/flow/scripts/trim_supply_stacks.py
+TRIM_INPUTS = $(FLOW_BUILD)/eco.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,trim_supply_stacks.py router_report.py)
 TRIM_SECTIONS = DETAILED ROUTE
 FINAL_INPUTS = $(FLOW_BUILD)/trim.hash $(addprefix $(FLOW_PROJECT)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 FINAL_SECTIONS = FINAL

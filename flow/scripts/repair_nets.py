@@ -4,34 +4,20 @@
 # Every violation is printed with its nets. A supply net keeps its wires:
 # only signal nets are routed again. The stage stops when the report can't
 # be read; a report without violations leaves nothing to route.
-import re
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from router_report import read_violations  # noqa: E402
 
 source, report_path, target, names_path = sys.argv[1:5]
 db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 
-BBOX = re.compile(r"\s*bbox = \(\s*([^,\s]+),\s*([^)\s]+)\s*\) - \(\s*([^,\s]+),\s*([^)\s]+)\s*\) on Layer (\S+)")
-violations = []
-with open(report_path) as report:
-    current = None
-    for number, line in enumerate(report, 1):
-        if match := re.match(r"\s*violation type: (.*)", line):
-            current = {"type": match[1].strip(), "nets": [], "place": None}
-            violations.append(current)
-        elif current is None:
-            if line.strip():
-                sys.exit(f"repair: {report_path}:{number}: a line before any violation: {line.strip()}")
-        elif "srcs:" in line:
-            current["nets"] = re.findall(r"\bnet:(\S+)", line)
-        elif match := BBOX.match(line):
-            current["place"] = (float(match[1]), float(match[2]), match[5])
-for violation in violations:
-    if violation["place"] is None:
-        sys.exit(f"repair: {report_path}: the violation {violation['type']} has no place")
+violations = read_violations(report_path, "repair")
 
 
 def find_net(name):
@@ -40,7 +26,7 @@ def find_net(name):
 
 rerouted = {}
 for violation in violations:
-    x, y, layer = violation["place"]
+    x, y, layer = violation["box"][0], violation["box"][1], violation["layer"]
     signal = []
     for name in violation["nets"]:
         net = find_net(name)

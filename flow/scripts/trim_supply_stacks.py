@@ -8,10 +8,13 @@
 # its net, 5.4 um apart (pdn.tcl). Every violation of the report is printed
 # with what was done about it; the stage stops when the report can't be
 # read, or when a named pad does not lie on such a stack.
-import re
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from router_report import read_violations  # noqa: E402
 
 source, report_path, target = sys.argv[1:4]
 db = odb.dbDatabase.create()
@@ -22,25 +25,7 @@ dbu = block.getDbUnitsPerMicron()
 SUPPLIES = {"VDD", "VSS"}
 PAD_LAYERS = {"M3", "M4"}
 STACK_CUTS = {"V2", "V3", "V4"}
-BBOX = re.compile(r"\s*bbox = \(\s*([^,\s]+),\s*([^)\s]+)\s*\) - \(\s*([^,\s]+),\s*([^)\s]+)\s*\) on Layer (\S+)")
-
-violations = []
-with open(report_path) as report:
-    current = None
-    for number, line in enumerate(report, 1):
-        if match := re.match(r"\s*violation type: (.*)", line):
-            current = {"type": match[1].strip(), "nets": [], "box": None}
-            violations.append(current)
-        elif current is None:
-            if line.strip():
-                sys.exit(f"trim: {report_path}:{number}: a line before any violation: {line.strip()}")
-        elif "srcs:" in line:
-            current["nets"] = re.findall(r"\bnet:(\S+)", line)
-        elif match := BBOX.match(line):
-            current["box"] = tuple(round(float(match[i]) * dbu) for i in range(1, 5)) + (match[5],)
-for violation in violations:
-    if violation["box"] is None:
-        sys.exit(f"trim: {report_path}: the violation {violation['type']} has no place")
+violations = read_violations(report_path, "trim")
 
 
 def cut_layer(shape):
@@ -81,7 +66,8 @@ def um(value):
 
 removed = {}
 for violation in violations:
-    x0, y0, x1, y1, layer = violation["box"]
+    x0, y0, x1, y1 = (round(value * dbu) for value in violation["box"])
+    layer = violation["layer"]
     supplies = [name for name in violation["nets"] if name in SUPPLIES]
     signals = [name for name in violation["nets"] if name not in SUPPLIES]
     where = f"{violation['type']} on {layer} at ({um(x0)}, {um(y0)}) um, nets {' '.join(violation['nets']) or 'none named'}"
