@@ -569,6 +569,12 @@ Power grid and IR drop
   the block's supply pins. The top's M8 straps land on the M7 straps.
 - IR drop is computed with sources at those crossings, at the pitch that the
   integration notes give. Each macro's M4 pins are strapped on M5.
+- Each M5 strap drops to every rail it crosses by a stack of V2 to V4 vias
+  with pads on M3 and M4. Where the detailed router leaves a signal wire
+  closer than the spacing rule to such a pad, the trim stage removes that
+  stack after routing; the rail keeps its M1 follow-pin below it and its
+  net's other straps, 5.4 um to either side. On ``trim-14`` it removed two
+  of them, and the drop stayed as before.
 - The limit is 2% per rail. In the switch the top's own drop adds to ours, so
   this 2% is the block's share of the chip's budget.
 - Macro power is estimated at 3 mW per 256x128 and 1.5 mW for every other

@@ -70,3 +70,4 @@ route-13,67a1a50 (clean clone),detailed route (routed parasitics before the ECO)
 eco-13,67a1a50 (clean clone),ECO threshold swap and final stage (signoff-8),-57.2,-2332.1,-8.0,0,4 in the sign-off routing check,16572,64.7,,16,route-13.rst
 route-14,55820bd (clean clone; route-13's flow inputs),detailed route and final stage without the repair (signoff-10: drc; routing; lvs),,,,0,4 after 16 rounds (the same as route-13),,,,16,route-14.rst
 repair-14,2ba4f64 (trial route repair on route-14's ECO database),three repair rounds and final stage (signoff-9),-57.2,-2324,-8.0,0,2 by the repair's router; 9 in the sign-off routing check,,,,,route-14.rst
+trim-14,b0f8130 (on route-14's ECO database),supply stack trim and final stage (signoff-11),-57.2,-2332.1,-8.0,0,2 in the sign-off routing check; metal spacing deck 0 markers,16572,64.7,,16,trim-14.rst
