@@ -78,7 +78,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icaru
 
 Every failing sign-off item, one row per item (of `signoff-11` on `trim-14`), and each own check that fails, has a row in `signoff/pending`; three `tool:` rows name the drc deck's fault.
 
-- CI misses its aim of 20 minutes by a little: a clean clone of `01444e3` passed `.ci/run` with an empty HOME in 20 min 21 s with nothing else running; why that is 13 minutes under `5d4de70`'s run below, on the same netlist, was not read. A clean clone of `08de840`, which adds the metal spacing deck's `make drc-own-fail` (about 10 s), passed `.ci/run` with an empty HOME in 33 min 32 s beside the placement of `route-14`; a clean clone of `5d4de70` passed `.ci/run` with an empty HOME in 33 min 28 s with nothing else running (a clone of `936c063` in 29 min 46 s beside `route-13`'s route; 19 min 55 s on `b3a7f8f` before the RTL repair of `67a1a50`). The flow through legalization is most of it: global placement took 14 min 8 s on 8 threads (8 min 53 s in the 19 min 55 s run; the placer keeps about two busy), the repair after it 4 min 38 s (2 min 55 s) and legalization 5 min 38 s (2 min 57 s). Why these stages grew on the repaired RTL's netlist was not read. The limit of 180 minutes is far off.
+- CI misses its aim of 20 minutes by a little: a clean clone of `5660121` passed `.ci/run` with an empty HOME in 21 min 43 s with nothing else running (rc 0), and one of `01444e3` in 20 min 21 s; why these are 12 to 13 minutes under `5d4de70`'s run below, on the same netlist, was not read. A clean clone of `08de840`, which adds the metal spacing deck's `make drc-own-fail` (about 10 s), passed `.ci/run` with an empty HOME in 33 min 32 s beside the placement of `route-14`; a clean clone of `5d4de70` passed `.ci/run` with an empty HOME in 33 min 28 s with nothing else running (a clone of `936c063` in 29 min 46 s beside `route-13`'s route; 19 min 55 s on `b3a7f8f` before the RTL repair of `67a1a50`). The flow through legalization is most of it: global placement took 14 min 8 s on 8 threads (8 min 53 s in the 19 min 55 s run; the placer keeps about two busy), the repair after it 4 min 38 s (2 min 55 s) and legalization 5 min 38 s (2 min 57 s). Why these stages grew on the repaired RTL's netlist was not read. The limit of 180 minutes is far off.
 - Floorplan: the east region cannot hold its units at this outline. Their registers alone take 5,857 um2 (the ordering queues 4,691 um2), about 7,500 um2 with their logic, or 73% of the east region. The placer keeps the queues of ports 1 and 2 in the east and spreads those of ports 0 and 3 over the north and south channels, and puts most H4 registers beside the H3 registers in the west. The worst paths then cross the die up to three times in a cycle. `doc/plan.rst` ("Floorplan") names the two ways out: the outer ports' queues in the channels by plan, or an array rearranged to widen the east region to about 94 um. A trial with station regions for the H4 registers in the rights-table channels gained 19 ps after the tree and 10 ps at global route (`runs/route-6.rst`). Three more trials against route-8's north-channel patch (`runs/place-9.rst`): a placement blockage over the first rights pair's mouth makes global placement diverge; keep-outs of fixed decaps there move the packing around them (up to 96% after the tree) and time worse; and the outer ports' rights tables in the second pair spread port 0's queue east (the channel at 82% at most after the tree, hold met at global route), but its detailed route left 18 to 113% more violations than route-8's in each of its first five rounds and was stopped. None is adopted. Five more trials (`runs/place-10.rst`) changed the placement rather than blocking it: one site of padding on every cell, the C3 stations of ports 0 and 1 moved east, the H4 regions of ports 0 and 1 lower in their channel, and the macro array shifted 4.32 um south to make the north channel a sixth taller; and two global-route settings that leave the lower layers more room overflowed. None lowered the patch by more than a few percent after the tree: port 0's queue lies on the line from its H4 registers to its east pins in the top band, and the placer fills the north channel to the same density whatever room it has. A narrower array is not open either, since its gaps hold the repeaters of the nets that cross it. With port 0's rights table upside down (commit `761042b`), `route-13` routed to 4 violations (345 in `route-8`); three of them lie at the east edge of the north-channel patch, which is still where port 0's queue packs.
 - Timing is not met: setup -57.2 ps at SS on 132 endpoints, hold -7.0 to -8.0 ps on 1 to 29 endpoints per mode and corner, and removal -3.8 ps at FF in shift on `mgmt_rst_n`, on the final database of `trim-14` (`signoff-11`), as on `route-13` (`signoff-8`; setup -247.7 ps and hold -14.5 ps in `signoff-7`). The worst setup path now ends at a clock gate's enable in port 1's DROPPED count, whose all-ones detect synthesis built as a chain of 17 OR gates; the worst hold path is a scan path from port 3's AGENT_ID register into a queue entry. The H3 to H4 paths that were worst in `route-8` crossed the macro array one and a half times, because port 0's rights table sent its read data out at the height of ports 2 and 3; with that table upside down (commit `761042b`) setup at global route was -55.5 ps in `route-13` (-221.4 ps in `route-8`), routed -127.8 ps before the ECO's threshold swap (-382.7 ps), and hold met at global route after its repair was lost in the detailed route by 7 to 8 ps.
 - The ECO stage cannot add cells. Its routing ran out of memory up to `route-7` because it extracted before routing, which broke the wires. A trial on `route-8` (`make eco-trial`, not read by the final stage) repaired hold and, by estimate, setup to -48.6 ps with 1,307 changed cells, routed their 3,342 nets with every other net held as special wiring (1,977 violations after 15 rounds, 32 GB, 70 min) and copied the wires back. Routed, setup fell to -997.8 ps at SS, because rerouted nets detoured round the held wiring (one from 60.6 to 658.1 um), and the router's markers grew fourfold in the channels. It is not adopted (`runs/route-8.rst`, "ECO trials with new cells").
